@@ -453,9 +453,10 @@ ports open at most 100 ``clk`` cycles after ``rst_n`` rises, provided that
 reported by ``STATUS`` bit 0 but is otherwise free, so a testbench should
 offer traffic only after that bound.
 
-While ``presetn`` is low, ``apb_pready`` is 0 and no transfer is accepted. An
-access in the first ``pclk`` cycle after ``presetn`` rises is served
-normally.
+While ``presetn`` is low, ``apb_pready`` is 0 and no transfer is accepted.
+The APB logic leaves reset on the second ``pclk`` edge after ``presetn``
+rises, so an access that starts in the first cycle after it is served
+correctly with up to two added wait states.
 
 Test access port and memory test
 --------------------------------
