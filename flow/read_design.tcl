@@ -1,0 +1,3 @@
+foreach lib $env(FLOW_LIBS) {
+    read_liberty $lib
+}
