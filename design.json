@@ -1,0 +1,74 @@
+{
+  "top": "fqs",
+  "files": [
+    "rtl/fqs_pkg.sv",
+    "rtl/fqs_sync.sv",
+    "rtl/fqs_reset_sync.sv",
+    "rtl/fqs_clock_gate.sv",
+    "rtl/fqs_sram_256x128.sv",
+    "rtl/fqs_sram_256x64.sv",
+    "rtl/fqs_rf_128x64.sv",
+    "rtl/fqs_tap.sv",
+    "rtl/fqs_mbist.sv",
+    "rtl/fqs_apb.sv",
+    "rtl/fqs_enq.sv",
+    "rtl/fqs_pool.sv",
+    "rtl/fqs_deq.sv",
+    "rtl/fqs_link_mem.sv",
+    "rtl/fqs_free_map.sv",
+    "rtl/fqs_evict.sv",
+    "rtl/fqs_flow_state.sv",
+    "rtl/fqs_drr.sv",
+    "rtl/fqs.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.205,
+      "target_ns": 1.205
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": null,
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
