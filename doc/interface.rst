@@ -13,7 +13,7 @@ reports it on the telemetry port.
 
 This document defines what is seen at the ports and registers, cycle by cycle,
 so that a reference model and a testbench can be written from it alone.
-``NUM_SUBQUEUES`` is 64 (written N below).
+``NUM_SUBQUEUES`` is 32 (written N below).
 
 Ports
 -----
@@ -202,8 +202,8 @@ through unchanged.
 
 The subqueue of an arrival is the flow key folded by XOR into log2(N) bits:
 the key is cut into fields of log2(N) bits from bit 0 upward, the last field
-padded with zeros above bit 31, and all fields are XORed. For N = 64 the index
-is ``k[5:0] ^ k[11:6] ^ k[17:12] ^ k[23:18] ^ k[29:24] ^ {4'b0, k[31:30]}``.
+padded with zeros above bit 31, and all fields are XORed. For N = 32 the index
+is ``k[4:0] ^ k[9:5] ^ k[14:10] ^ k[19:15] ^ k[24:20] ^ k[29:25] ^ {3'b0, k[31:30]}``.
 
 Core operation
 --------------

@@ -1,0 +1,249 @@
+Implementation plan
+===================
+
+The ``fqs`` block is the trimmed-header fair queue of one 800GbE egress port,
+hardened flat on ASAP7 at 830 MHz (1.205 ns) with twelve SRAM macros. Its
+behaviour at the ports and registers is specified in doc/interface.rst. This
+document gives the structure that implements it, the floorplan and clocking,
+and the sizes and margins they are derived from. Figures name the run that
+produced them, and the runs are recorded in runs/.
+
+Units
+-----
+
+Each unit is one module in its own file under rtl/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``fqs``
+     - top level: reset synchronizers, port opening, event pulses, wiring
+   * - ``fqs_enq``
+     - input register, flow-key hash, charged length
+   * - ``fqs_flow_state``
+     - per subqueue: two interleaved lists (head, head length and tail
+       each), head and tail parity, deficit, head stamp
+   * - ``fqs_drr``
+     - deficit round robin pick, pick queue, grant handling, class status
+   * - ``fqs_evict``
+     - head age matrix, oldest-head search, telemetry report
+   * - ``fqs_free_map``
+     - 512-bit free map, free count per bank, lowest free slot per bank,
+       write bank choice
+   * - ``fqs_link_mem``
+     - two link-memory copies, lane masks, read-after-write bypass
+   * - ``fqs_pool``
+     - two header-pool banks, write staging, read address register, read
+       data bank select
+   * - ``fqs_deq``
+     - dequeue output register
+   * - ``fqs_apb``
+     - APB registers, configuration and snapshot handshakes, counters
+   * - ``fqs_tap``
+     - IEEE 1149.1 TAP, IDCODE, BYPASS, MBIST control and status
+   * - ``fqs_mbist``
+     - March C- engine over all twelve macros at the core clock
+   * - wrappers
+     - ``fqs_sram_256x128``, ``fqs_sram_256x64``, ``fqs_rf_128x64`` (test
+       multiplexer and local comparator), ``fqs_clock_gate``, ``fqs_sync``,
+       ``fqs_reset_sync``
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Count
+     - Instances
+   * - header banks 0 and 1, bits 127:0 to 511:384
+     - ``fakeram_256x128``
+     - 8
+     - ``u_pool/u_bank{0,1}_hdr{0..3}``
+   * - descriptor banks 0 and 1
+     - ``fakeram_256x64``
+     - 2
+     - ``u_pool/u_bank{0,1}_desc``
+   * - link memory, dequeue and eviction copies
+     - ``fakeregfile_128x64``
+     - 2
+     - ``u_link/u_copy_deq``, ``u_link/u_copy_evict``
+
+Slot s lives in bank s[8], word s[7:0]. Each bank is accessed at most once
+per edge, because the arrival is always written into the bank that is not
+read at that edge. Link word s[8:2] holds four 16-bit lanes, and lane s[1:0]
+holds the next slot of the same list (bits 8:0) and its charged length (bits
+15:9). The macros have a typical view only. The project supplies its own
+simulation model of each macro in tb/macros/, because the kit's model of the
+register file has other ports.
+
+Pipeline
+--------
+
+Step n of the specification is cycle n of the core. An arrival is captured
+at edge n-1, handled in step n, and written into the pool at edge n+1 from a
+staging register. A grant in cycle n is taken straight from the port into
+the pick queue, registered as a read request at edge n, registered again
+beside the pool at edge n+1, read at edge n+2, selected by bank and
+registered at edge n+3, and driven in cycle n+4.
+
+Two loops must close in one cycle so that a subqueue can be served in
+consecutive steps:
+
+* the link loop: link-memory read data, lane select and bypass, back to the
+  read address of either copy;
+* the pick loop: victim masking of the nonempty flags, stay test, 32-way
+  round-robin find, length multiplexer and deficit update.
+
+The victim search works from flops only (occupancy-at-threshold flag,
+nonempty flags, age matrix), so it runs beside the round-robin find rather
+than ahead of it. Each subqueue keeps two interleaved lists, so the eviction
+can take a subqueue's first header and the pick its second in one step, each
+advancing its own list with one read of its own link copy.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - capture
+     - mbist
+     - shift
+   * - ``clk``
+     - 1.205 ns
+     - 1.205 ns
+     - 1.205 ns
+     - 10 ns
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - 10 ns
+     - 10 ns
+   * - ``tck``
+     - 20 ns
+     - 20 ns
+     - 20 ns
+     - 20 ns
+
+The three clocks are asynchronous to each other. Uncertainty is 36 ps for
+setup and 8 ps for hold. Setup is signed off at SS (0.63 V, 100 C), hold at
+SS and FF, with 5% OCV, extracted parasitics and a 10% derate on the macros.
+The modes are ``func``, ``shift`` (``test_mode`` and ``scan_en`` at 1),
+``capture`` (``test_mode`` at 1, ``scan_en`` at 0) and ``mbist``, each with
+its own SDC under constraints/. Crossings between the clocks keep a bound of
+set_max_delay with -ignore_clock_latency and no hold check.
+
+Each reset port asserts asynchronously and is released by a reset
+synchronizer in its own domain. Every other flop has a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one, except the TAP flops,
+which are reset asynchronously by ``trst_n`` so that the TAP is reset with
+``tck`` stopped. The TAP flops and the reset synchronizers stay off the scan
+chains. In test mode the synchronizers are bypassed and every clock gate is
+forced on.
+
+Sizes
+-----
+
+``NUM_SUBQUEUES`` was set from the first synthesis (runs/01_subqueues.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Subqueues
+     - Cells after synthesis
+     - Registers
+     - Expected instances after layout
+   * - 64
+     - 56,843
+     - 10,182
+     - about 77,000
+   * - 32
+     - 33,238
+     - 6,036
+     - about 53,000
+
+The layout allowance is about 20,000 instances: hold buffers on the 1,554
+macro inputs (about five each), taps and endcaps, port buffers, the clock
+tree and repair. 32 subqueues land nearest the estimate of 50,000 instances,
+so ``NUM_SUBQUEUES`` is 32. The throughput does not depend on it.
+
+Scan uses 31 chains on ``clk`` and one on ``pclk`` (chain 31), each of at
+most 400 flops. With 32 subqueues the ``clk`` domain holds about 5,700 scan
+flops, about 185 a chain.
+
+Floorplan
+---------
+
+The die is a rectangle 3:2 taller than wide. Its core area is the cell area
+after synthesis, plus the layout allowance (scan flops, hold buffers, 12%
+for repair and tree) and the taps, plus the macros (13,202 um2), divided by
+the starting utilization of 53%. The script flow/floorplan.tcl computes it
+from the netlist and records the figures in floorplan.rpt.
+
+Data flows west to east. Enqueue pins are placed on the west edge and
+dequeue pins on the east edge, both beside the pool cluster. APB, telemetry,
+test, clocks and resets are on the south edge. Horizontal pins use M4 and
+M6, vertical pins M5 and M7.
+
+The ten pool macros form one cluster at the top of the core, in five
+columns. Each column holds one 128-bit slice of both banks, bank 0 above
+bank 1, so a slice's write data and read select stay in one channel. The
+macros' pins are all on their left edge in M4, so the four header columns
+are placed in two face-to-face pairs (the left one of each mirrored) around
+shared 16 um pin channels, and the descriptor column has a channel of its
+own. Over the macros the two 576-bit buses can only use M6, because M5 and
+M7 run north to south. The cluster is 168 um tall, which gives 2,625 M6
+tracks, and the power grid takes 12 of every 84 of them, leaving about 2,250
+for about 1,150 bus wires.
+
+The control area lies below the cluster. It holds the flow state, the pick
+logic, the age matrix, the free map and the two link-memory copies, which
+are placed face to face at its centre. Every macro has a 2 um keep-out.
+
+Power grid and IR drop
+----------------------
+
+Signals use M1 to M7 and M8 and M9 carry only power. The grid has M1 and M2
+rails, M5 and M7 straps that are twice as dense over the pool cluster as
+outside it, M6 straps at a 5.4 um pitch, and an M8 and M9 mesh of 1.6 um
+straps at a 5.2 um pitch, the densest that the layer rules allow.
+
+Supply enters from bumps at a 50 um pitch, the first 25 um in from the
+southwest corner, VDD and VSS alternating in a checkerboard (VDD where the
+column and row indices add to an even number). On a die about 174 um wide
+the bumps fall in three columns and five rows, eight VDD and seven VSS. Each
+bump is modelled as feed points on the M9 straps under a 25 um footprint,
+written by scripts/power_sources.py into signoff/power_sources.toml.
+
+The static IR limit is 3% at 1.25 times the virus power, which is 2.4% at
+the virus power itself. An early estimate on the placed design at 64 mW,
+with the current spread by cell activity, gave 1.09% on VDD and 1.46% on
+VSS (runs/02_first_placement.rst). A first mesh at a 10 um pitch gave 2.07%
+on VSS in the southeast corner, farthest from a VSS bump, which is why the
+mesh is packed as tight as its rules allow.
+
+Test
+----
+
+Flops are swapped for scan flops after the floorplan and stitched by
+location after global placement. ``scan_en`` gets a buffer tree. ASAP7's
+scan flop has only an inverted output, so every chain records its
+inversion. The MBIST runs March C- over all twelve macros in parallel, 2,564
+cycles from start to end, and is started and read through the TAP.
+
+Verification
+------------
+
+The specification and the reference model (model/fqs_model.sv) come before
+the RTL, and the self-checking testbench (tb/fqs_tb.sv) is written from the
+specification by a different author than the RTL. Its workload run is the
+power virus, which also gives the activity for power and IR drop.
+
+The RTL is not frozen yet.
