@@ -89,3 +89,102 @@ ir: place power-sources
 picture: place
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/detail_place.def PICTURE_PNG=$(FLOW_DIR)/detail_place.png \
 		openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+# landing checks, as run by continuous integration
+.PHONY: ci bench signoff-early
+ci:
+	scripts/ci.sh
+
+bench:
+	signoff run signoff/fqs.toml --only lock,design,bench
+
+signoff-early: global-place
+	signoff run signoff/fqs.toml --early $(FLOW_DIR)/global_place.def
+
+# equivalence of the placed netlist with the RTL
+include tools/lec.mk
+
+LEC_WORK = $(shell realpath -m $(FLOW_DIR)/lec)
+LEC_IN = $(LEC_WORK)/in
+
+.PHONY: lec
+lec: global-place
+	@rm -rf $(LEC_WORK) && mkdir -p $(LEC_IN)
+	@echo "lec: netlist of global placement, log in $(FLOW_DIR)/lec_netlist.log"
+	@env RUN_DIR=$(FLOW_DIR) LEC_NETLIST=$(FLOW_DIR)/global_place.v LEC_NETLIST_COPY=$(LEC_IN)/netlist.v \
+		$(PNR) tools/lec_netlist.tcl > $(FLOW_DIR)/lec_netlist.log 2>&1 || { tail -n 20 $(FLOW_DIR)/lec_netlist.log; exit 1; }
+	@echo "lec: reference, log in $(FLOW_DIR)/lec_reference.log"
+	@$(LEC_REFERENCE) > $(FLOW_DIR)/lec_reference.log 2>&1 || { tail -n 20 $(FLOW_DIR)/lec_reference.log; exit 1; }
+	@$(LEC_JOB)
+	@echo "lec: proof, log in $(LEC_WORK)"
+	@$(LEC_RUN)
+
+# clock tree, routing and finishing
+export FAST_LIBS := $(subst _SS_,_FF_,$(FLOW_LIBS))
+export CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+# A register file has two clock pins, 50 fF in all, which a BUFx4 drove at 74 ps of typical slew.
+export CTS_MACRO_BUFFER := BUFx8_ASAP7_75t_SL
+export PORT_BUFFER := BUFx4_ASAP7_75t_R
+export CTS_MAX_SKEW := 25
+export CTS_MAX_SLEW := 70
+export CTS_SETUP_MARGIN := 10
+export CTS_HOLD_MARGIN := 10
+CTS_ENV := $(STAGE_ENV) FAST_LIBS CTS_BUFFERS CTS_MACRO_BUFFER PORT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+
+.PHONY: cts
+cts: place
+	@$(STAGE) --name cts --inputs $(FLOW_DIR)/detail_place.def flow/cts.tcl $(SDC_ALL) \
+		--outputs $(FLOW_DIR)/cts.odb --env $(CTS_ENV) -- $(PNR) flow/cts.tcl
+
+export GRT_ADJUSTMENT := 0.25
+export GRT_SETUP_MARGIN := 10
+export GRT_HOLD_MARGIN := 5
+GRT_ENV := $(STAGE_ENV) FAST_LIBS GRT_ADJUSTMENT GRT_SETUP_MARGIN GRT_HOLD_MARGIN
+
+.PHONY: global-route
+global-route: cts
+	@$(STAGE) --name global_route --inputs $(FLOW_DIR)/cts.def flow/global_route.tcl $(SDC_ALL) \
+		--outputs $(FLOW_DIR)/global_route.odb --env $(GRT_ENV) -- $(PNR) flow/global_route.tcl
+
+.PHONY: detail-route
+detail-route: global-route
+	@$(STAGE) --name detail_route --inputs $(FLOW_DIR)/global_route.def flow/detail_route.tcl $(SDC_ALL) \
+		--outputs $(FLOW_DIR)/detail_route.odb --env $(GRT_ENV) -- $(PNR) flow/detail_route.tcl
+
+export ECO_SETUP_MARGIN := 5
+export ECO_HOLD_MARGIN := 5
+ECO_ENV := $(STAGE_ENV) FAST_LIBS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+
+.PHONY: eco
+eco: detail-route
+	@$(STAGE) --name eco --inputs $(FLOW_DIR)/detail_route.def flow/eco.tcl $(SDC_ALL) \
+		--outputs $(FLOW_DIR)/eco.odb --env $(ECO_ENV) -- $(PNR) flow/eco.tcl
+
+export FILL_CELLS := $(foreach vt,$(VTS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+.PHONY: fill
+fill: eco
+	@$(STAGE) --name fill --inputs $(FLOW_DIR)/eco.def flow/fill.tcl \
+		--outputs $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def --env $(STAGE_ENV) FILL_CELLS -- $(PNR) flow/fill.tcl
+
+# The memories have no layout of their own and stay empty cells in the GDS.
+GDS_CELLS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram_.*|fakeregfile_.*
+
+.PHONY: gds
+gds: fill
+	@$(STAGE) --name gds --inputs $(FLOW_DIR)/final.def flow/gds.py $(GDS_CELLS) --outputs $(FLOW_DIR)/final.gds \
+		--env FLOW_LEFS -- klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_out=$(FLOW_DIR)/final.gds \
+		-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(FLOW_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
+		-rd allow_empty="$(GDS_ALLOW_EMPTY)"
+
+# Each corner's timing view is written in a session of its own.
+.PHONY: views
+views: gds
+	@$(STAGE) --name views_slow --inputs $(FLOW_DIR)/final.def flow/views.tcl $(SDC_ALL) \
+		--outputs $(FLOW_DIR)/views/$(DESIGN_TOP)_slow.lib $(FLOW_DIR)/views/$(DESIGN_TOP).lef \
+		--env $(STAGE_ENV) -- env VIEW_CORNER=slow VIEW_LIBS="$(FLOW_LIBS)" $(PNR) flow/views.tcl
+	@$(STAGE) --name views_fast --inputs $(FLOW_DIR)/final.def flow/views.tcl $(SDC_ALL) \
+		--outputs $(FLOW_DIR)/views/$(DESIGN_TOP)_fast.lib \
+		--env $(STAGE_ENV) FAST_LIBS -- env VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS)" $(PNR) flow/views.tcl
+	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/views/$(DESIGN_TOP).gds
