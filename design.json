@@ -56,9 +56,33 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "fqs_tb",
+    "files": [
+      "tb/cells/ICGx1_ASAP7_75t_R.sv",
+      "model/fqs_model.sv",
+      "tb/fqs_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 6,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=random +seed=5",
+      "+test=directed",
+      "+test=aging",
+      "+test=resets",
+      "+test=apb",
+      "+test=mbist",
+      "+test=mbist +mbist_fault"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/fqs_model.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
