@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# landing checks: each step runs, its result is counted, and any failure fails the run
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+verdict() {
+  local report="$1"
+  tail -n 1 "$report" | grep -E -q "^SIGNOFF (PASS|PARTIAL|OPEN)"
+}
+
+signoff_only() {
+  signoff run signoff/fqs.toml --only "$1" > build/ci-signoff-$2.log 2>&1
+  local status=$?
+  tail -n 40 build/ci-signoff-$2.log
+  [ $status -eq 0 ] && verdict build/ci-signoff-$2.log
+}
+
+signoff_early() {
+  signoff run signoff/fqs.toml --early build/flow/global_place.def > build/ci-signoff-early.log 2>&1
+  local status=$?
+  tail -n 40 build/ci-signoff-early.log
+  [ $status -eq 0 ] && verdict build/ci-signoff-early.log
+}
+
+step "sign-off: lock, design, bench, mutants" signoff_only lock,design,bench,mutants function
+step "flow through global placement" make ci-flow
+step "equivalence of the placed netlist" make lec
+step "sign-off: early, on the placed layout" signoff_early
+step "floorplan check fails on a moved pin" tests/cases/floorplan_pin_edge/run.sh
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
