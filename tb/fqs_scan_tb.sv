@@ -1,0 +1,158 @@
+`timescale 1ns/1ps
+
+module fqs_scan_tb;
+
+  localparam int CHAINS = 32;
+  localparam int COMPARED = 256;
+  localparam real CLK_PERIOD = 10.0;
+  localparam real PCLK_PERIOD = 10.0;
+
+  logic clk = 0;
+  logic rst_n = 1;
+  logic enq_valid = 0;
+  logic [511:0] enq_hdr = '0;
+  logic [63:0] enq_desc = '0;
+  logic deq_grant = 0;
+  logic deq_nonempty;
+  logic [6:0] deq_next_len;
+  logic deq_valid;
+  logic [511:0] deq_hdr;
+  logic [63:0] deq_desc;
+  logic tlm_valid;
+  logic [31:0] tlm_data;
+  logic pclk = 0;
+  logic presetn = 1;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic tck = 0;
+  logic trst_n = 0;
+  logic tms = 1;
+  logic tdi = 0;
+  logic tdo;
+  logic test_mode = 1;
+  logic scan_en = 1;
+  logic [31:0] scan_in = '0;
+  logic [31:0] scan_out;
+
+  fqs dut (.*);
+
+  // shift clocks, pclk half a period behind clk
+  initial begin
+    #(PCLK_PERIOD / 2);
+    forever #(PCLK_PERIOD / 2) pclk = ~pclk;
+  end
+
+  always #(CLK_PERIOD / 2) clk = ~clk;
+
+  int length [CHAINS];
+  bit inverted [CHAINS];
+  bit on_pclk [CHAINS];
+  int shifts;
+  int errors = 0;
+  int checked [CHAINS];
+  int mismatches [CHAINS];
+  int done_count = 0;
+  int longest = 0;
+
+  function automatic int need(string name);
+    int value;
+    if (!$value$plusargs({name, "=%d"}, value)) begin
+      $error("plusarg +%s is missing", name);
+      $finish;
+    end
+    return value;
+  endfunction
+
+  // Each chain gets its own pseudo-random stream, so two chains that were
+  // swapped or joined give a different bit sequence at the far end.
+  function automatic logic [31:0] advance(logic [31:0] state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  task automatic flush(int chain);
+    logic [31:0] state = 32'h1234_5678 ^ (32'(chain) * 32'h9e37_79b9);
+    bit sent [$];
+    logic expected;
+
+    for (int shift = 0; shift < shifts; shift++) begin
+      if (on_pclk[chain]) @(negedge pclk);
+      else @(negedge clk);
+
+      // the bit that entered the chain length shifts ago is at scan_out now
+      if (shift >= length[chain]) begin
+        expected = sent.pop_front() ^ inverted[chain];
+        checked[chain]++;
+        if (scan_out[chain] !== expected) begin
+          errors++;
+          mismatches[chain]++;
+          if (errors <= 20) begin
+            $display("ERROR at %.1f ns: chain %0d shift %0d: scan_out %b expected %b",
+                     $realtime, chain, shift, scan_out[chain], expected);
+          end
+        end
+      end
+
+      state = advance(state);
+      scan_in[chain] = state[31];
+      sent.push_back(state[31]);
+    end
+    done_count++;
+  endtask
+
+  initial begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      length[chain] = need($sformatf("chain%0d_length", chain));
+      inverted[chain] = need($sformatf("chain%0d_inverted", chain)) != 0;
+      on_pclk[chain] = need($sformatf("chain%0d_pclk", chain)) != 0;
+      if (length[chain] < 1) begin
+        $error("chain %0d has length %0d", chain, length[chain]);
+        $finish;
+      end
+      if (length[chain] > longest) longest = length[chain];
+    end
+    shifts = longest + COMPARED;
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      automatic int index = chain;
+      fork
+        flush(index);
+      join_none
+    end
+    wait (done_count == CHAINS);
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (checked[chain] < COMPARED) begin
+        errors++;
+        $display("ERROR: chain %0d compared only %0d bits", chain, checked[chain]);
+      end
+      if (mismatches[chain] != 0) begin
+        $display("FAILED CHAIN %0d: %0d of %0d bits wrong", chain, mismatches[chain], checked[chain]);
+      end
+    end
+
+    if (errors != 0) begin
+      $display("SCAN FAIL: %0d mismatches", errors);
+      $error("scan flush failed");
+    end else begin
+      $display("SCAN PASS: %0d chains, %0d shifts each, at least %0d bits compared per chain",
+               CHAINS, shifts, COMPARED);
+    end
+    $finish;
+  end
+
+  initial begin
+    #1ms;
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
