@@ -46,6 +46,8 @@ step "flow through global placement" make ci-flow
 step "equivalence of the placed netlist" make lec
 step "sign-off: early, on the placed layout" signoff_early
 step "floorplan check fails on a moved pin" tests/cases/floorplan_pin_edge/run.sh
+step "four-state check of the control outputs" make xcheck
+step "four-state check fails without the deq_valid reset" tests/cases/xcheck_deq_valid_reset/run.sh
 
 echo
 for name in "${failures[@]}"; do
