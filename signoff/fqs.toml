@@ -44,3 +44,53 @@ reason = "scan flops are swapped in after the floorplan and chained by location 
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are word aligned and at most 16 bits wide, so the specification ignores these bits"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.reset_stage1", "u_rst_sync.reset_stage2"]
+modes = ["func", "mbist"]
+reason = "the core reset is asserted asynchronously and released through a two-flop synchroniser on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_prst_sync.reset_stage1", "u_prst_sync.reset_stage2"]
+modes = ["func", "mbist"]
+reason = "the APB reset is asserted asynchronously and released through a two-flop synchroniser on pclk"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n", "presetn"]
+modes = ["capture"]
+reason = "in test mode the reset synchronisers are bypassed so that the tester controls each reset from its port, and the tester holds both steady through capture"
+
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+reason = "apb_pready is gated by the synchronised APB reset, and in test mode the synchroniser is bypassed, so presetn reaches apb_pready directly; it is a static test input there"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 resets the TAP asynchronously and without tck, so trst_n clears the TAP flops directly; it is released only while tck is stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cfg_req", "u_apb.cfg_ack", "u_apb.snap_req", "u_apb.snap_ack", "u_apb.cfg_loaded", "u_mbist.active", "u_mbist.done", "u_mbist.fail", "u_tap.mbist_run"]
+reason = "single-bit request, acknowledge and status levels, each held until seen, into two-flop synchronisers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cfg_hold_quantum", "u_apb.cfg_hold_threshold"]
+reason = "held configuration, loaded only while the handshake is idle and taken by the core on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.snap_hold_select"]
+reason = "counter select, held from the snapshot request until its acknowledge, and used by the core on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.snap_data"]
+reason = "counter snapshot, held in the core from the acknowledge until the next request, and taken on the synchronised acknowledge"
