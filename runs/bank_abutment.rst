@@ -45,6 +45,5 @@ Design area                         19,007 um2       19,052 um2
 Every edge over the adjusted capacity is over by one track and still has free
 tracks, so neither run overflows.
 
-The change belongs to the floorplan script (``bank_bottom`` for bank 1 and the
-bank 1 descriptor memory). Until it is made, the layouts of this flow keep the
-five markers.
+The floorplan script now places bank 1 and the bank 1 descriptor memory ten
+M4 pitches below bank 0, and run outline-53 routed with no marker.

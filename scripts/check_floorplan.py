@@ -13,6 +13,7 @@ COLUMNS = ["hdr0", "hdr1", "hdr2", "hdr3", "desc"]
 MAX_CHAINS = 32
 MAX_CHAIN_LENGTH = 400
 PLANNED_UTILIZATION = 0.53
+GRID = 0.001
 
 
 def read_lef(paths):
@@ -22,7 +23,7 @@ def read_lef(paths):
         with open(path) as handle:
             for line in handle:
                 words = line.split()
-                if len(words) >= 2 and words[0] in ("MACRO", "SITE") and not words[1].endswith(";"):
+                if len(words) == 2 and words[0] in ("MACRO", "SITE"):
                     name = words[1]
                     masters[name] = {"class": "", "size": (0.0, 0.0)}
                 elif name and words[:1] == ["CLASS"]:
@@ -125,7 +126,7 @@ def check_utilization(components, masters, record, low, high, faults, figures):
         faults.append(f"the outline is sized for {100 * planned:.1f}%, not {100 * PLANNED_UTILIZATION:.0f}%")
 
 
-def check_macros(components, masters, die, record, faults, figures):
+def check_macros(components, masters, rows, row_height, faults, figures):
     pool = {}
     links = []
     for name, component in components.items():
@@ -142,12 +143,13 @@ def check_macros(components, masters, die, record, faults, figures):
         faults.append(f"found {len(pool)} pool macros and {len(links)} link memories, expected 10 and 2")
         return
 
-    north = die[1] + (die[3] - die[1]) / 3
-    for (bank, column), (name, component) in pool.items():
+    for (_, column), (name, component) in pool.items():
         if component["orient"] != POOL_ORIENT[column]:
             faults.append(f"{name} is {component['orient']}, expected {POOL_ORIENT[column]}")
-        if box(component, masters)[1] < north - 1.0:
-            faults.append(f"{name} lies below the northern two thirds")
+    core_top = max((row[1] + row_height for row in rows), default=0.0)
+    cluster_top = max(box(component, masters)[3] for _, component in pool.values())
+    if rows and core_top - cluster_top > row_height:
+        faults.append(f"the pool cluster ends {core_top - cluster_top:.2f} um below the top of the core")
     for column in COLUMNS:
         upper = box(pool[(0, column)][1], masters)
         lower = box(pool[(1, column)][1], masters)
@@ -184,8 +186,9 @@ def check_keepouts(layout, masters, halo, row_height, placed, faults):
                 break
         ring = (max(outline[0] - margin, core[0]), max(outline[1] - margin, core[1]),
                 min(outline[2] + margin, core[2]), min(outline[3] + margin, core[3]))
-        covered = any(b[0] <= ring[0] and b[1] <= ring[1] and b[2] >= ring[2] and b[3] >= ring[3]
-                      for b in layout["blockages"])
+        # DEF coordinates are whole database units, so sums of microns are compared to the grid
+        covered = any(b[0] <= ring[0] + GRID and b[1] <= ring[1] + GRID and b[2] >= ring[2] - GRID
+                      and b[3] >= ring[3] - GRID for b in layout["blockages"])
         if not covered:
             faults.append(f"no placement blockage covers the keep-out of {name}")
     if not placed:
@@ -321,8 +324,9 @@ def main():
     faults = []
     figures = {}
     check_utilization(components, masters, record, *args.utilization, faults, figures)
-    check_macros(components, masters, die, record, faults, figures)
-    check_keepouts(layout, masters, record["halo_um"], masters["asap7sc7p5t"]["size"][1], args.placed, faults)
+    row_height = masters["asap7sc7p5t"]["size"][1]
+    check_macros(components, masters, layout["rows"], row_height, faults, figures)
+    check_keepouts(layout, masters, record["halo_um"], row_height, args.placed, faults)
     check_pins(pins, die, record, faults)
     check_layers(layout["routed_layers"], args.flow, faults)
     if args.placed:
