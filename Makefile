@@ -27,6 +27,7 @@ export RUN_DIR := $(FLOW_DIR)
 # DFFHQx4 has no scan twin, and the scan swap takes rising-edge flops only.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ*
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
+export PORT_BUFFER := BUFx4_ASAP7_75t_R
 
 STAGE := python3 scripts/stage.py --dir $(FLOW_DIR)
 STAGE_ENV := FLOW_LIBS FLOW_LEFS PLATFORM_DIR DESIGN_TOP SDC_FILE THREADS DONT_USE
@@ -40,7 +41,7 @@ synth:
 
 floorplan: synth
 	@$(STAGE) --name floorplan --inputs $(NETLIST) flow/floorplan.tcl flow/pins.tcl flow/read_design.tcl $(SDC_ALL) \
-		--outputs $(FLOW_DIR)/floorplan.odb --env $(STAGE_ENV) -- $(PNR) flow/floorplan.tcl
+		--outputs $(FLOW_DIR)/floorplan.odb --env $(STAGE_ENV) PORT_BUFFER -- $(PNR) flow/floorplan.tcl
 
 pdn: floorplan
 	@$(STAGE) --name pdn --inputs $(FLOW_DIR)/floorplan.def flow/pdn.tcl flow/read_design.tcl \
@@ -75,8 +76,10 @@ check-floorplan:
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/detail_place.def --record $(FLOW_DIR)/floorplan.rpt \
 		--lef $(FLOW_LEFS) --flow flow --placed --utilization 0.46 0.60
 
+POWER_SOURCES ?= signoff/power_sources.toml
+
 power-sources: pdn
-	python3 scripts/power_sources.py $(FLOW_DIR)/pdn.def --toml $(FLOW_DIR)/power_sources.toml --vsrc $(FLOW_DIR)/bumps
+	python3 scripts/power_sources.py $(FLOW_DIR)/pdn.def --toml $(POWER_SOURCES) --vsrc $(FLOW_DIR)/bumps
 
 IR_LIBS := $(subst _SS_,_TT_,$(FLOW_LIBS))
 IR_VOLTS := 0.7
@@ -124,7 +127,6 @@ export FAST_LIBS := $(subst _SS_,_FF_,$(FLOW_LIBS))
 export CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 # A register file has two clock pins, 50 fF in all, which a BUFx4 drove at 74 ps of typical slew.
 export CTS_MACRO_BUFFER := BUFx8_ASAP7_75t_SL
-export PORT_BUFFER := BUFx4_ASAP7_75t_R
 export CTS_MAX_SKEW := 25
 export CTS_MAX_SLEW := 70
 export CTS_SETUP_MARGIN := 10
@@ -188,3 +190,76 @@ views: gds
 		--outputs $(FLOW_DIR)/views/$(DESIGN_TOP)_fast.lib \
 		--env $(STAGE_ENV) FAST_LIBS -- env VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS)" $(PNR) flow/views.tcl
 	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/views/$(DESIGN_TOP).gds
+
+# four-state checks of the RTL and the stitched netlist
+VERIF_DIR ?= build/verif
+SIM_MODELS := tb/cells/ICGx1_ASAP7_75t_R.sv $(wildcard tb/macros/*.sv)
+XCHECK_SEEDS := 1 2 3
+
+.PHONY: xcheck
+xcheck:
+	@$(call SIM_FILES,$(VERIF_DIR)/xcheck/files.f,$(SIM_MODELS) $(RTL_FILES) tb/fqs_xcheck_tb.sv)
+	@failed=0; for seed in $(XCHECK_SEEDS); do \
+		log=$(VERIF_DIR)/xcheck/seed$$seed.log; \
+		$(call SIM_RUN,$(VERIF_DIR)/xcheck/files.f,fqs_xcheck_tb,$$seed,$$log); status=$$?; \
+		if [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $$log; then \
+			echo "xcheck: seed $$seed passed"; \
+		else \
+			echo "xcheck: seed $$seed failed (exit $$status), log in $$log"; grep -m 10 -E 'ERROR|XCHECK' $$log; failed=1; \
+		fi; \
+	done; exit $$failed
+
+SCAN_NETLIST ?= $(FLOW_DIR)/detail_place.v
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+SCAN_WORK ?= $(VERIF_DIR)/scan
+
+.PHONY: scan-flush
+scan-flush: place
+	@python3 scripts/scan_flush.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --work $(SCAN_WORK) \
+		--cells $(PLATFORM_DIR)/verilog/stdcell --sources $(wildcard tb/macros/*.sv) tb/fqs_scan_tb.sv
+	@$(call SIM_NETLIST_RUN,$(SCAN_WORK)/files.f,$(SCAN_WORK)/plusargs.f,fqs_scan_tb,$(SCAN_WORK)/flush.log); status=$$?; \
+	grep -E '^(ERROR|SCAN|FAILED)' $(SCAN_WORK)/flush.log | head -n 60; \
+	if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS' $(SCAN_WORK)/flush.log; then \
+		echo "scan-flush: failed (exit $$status), log in $(SCAN_WORK)/flush.log"; exit 1; \
+	fi
+
+# whole sign-off run, then the project's own checks
+SIGNOFF_LOG ?= build/signoff.log
+SIGNOFF_OUT ?= build/signoff/fqs
+IR_MAPS ?= build/ir_maps/{rail}.png
+IR_MAP_RUN ?= $(SIGNOFF_OUT)
+OWN_CHECKS := check-slvt check-scan scan-flush-final xcheck ir-maps
+
+# OPEN passes only when every failing item is listed in signoff/pending. The
+# sign-off run and the sub-make sit on separate lines, so that make -n does not
+# start a whole run, and the own checks still run after a failed sign-off.
+.PHONY: signoff own-checks $(OWN_CHECKS)
+signoff: views power-sources
+	@echo "signoff: whole run, log in $(SIGNOFF_LOG)"
+	@signoff run signoff/fqs.toml > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).exit; cat $(SIGNOFF_LOG)
+	@$(MAKE) --no-print-directory own-checks; own=$$?; \
+	status=$$(cat $(SIGNOFF_LOG).exit); verdict=$$(tail -n 1 $(SIGNOFF_LOG)); \
+	case "$$status:$$verdict" in \
+		"0:SIGNOFF PASS"*|"0:SIGNOFF OPEN"*) echo "signoff: $$verdict";; \
+		*) echo "signoff: FAIL, last line '$$verdict', exit $$status"; own=1;; \
+	esac; exit $$own
+
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+		echo "=== $$check"; \
+		if $(MAKE) --no-print-directory $$check; then echo "$$check: PASS"; else echo "$$check: FAIL"; failed="$$failed $$check"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks: FAIL,$$failed"; exit 1; fi; echo "own checks: PASS, $(words $(OWN_CHECKS)) checks"
+
+check-slvt:
+	@python3 scripts/check_slvt.py --def $(FLOW_DIR)/final.def --lef $(FLOW_LEFS)
+
+check-scan:
+	@python3 scripts/check_scan.py --chains $(SCAN_CHAINS) --def $(FLOW_DIR)/final.def
+
+scan-flush-final:
+	@$(MAKE) --no-print-directory -o place scan-flush SCAN_NETLIST=$(FLOW_DIR)/final.v SCAN_WORK=$(VERIF_DIR)/scan-final
+
+ir-maps:
+	@python3 scripts/ir_map.py --dir $(SIGNOFF_OUT)/ir --rail VDD=$(IR_VOLTS) VSS=0 --supply $(IR_VOLTS) \
+		--out '$(IR_MAPS)' --run '$(IR_MAP_RUN)'
