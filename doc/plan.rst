@@ -176,16 +176,38 @@ so ``NUM_SUBQUEUES`` is 32. The throughput does not depend on it.
 
 Scan uses 31 chains on ``clk`` and one on ``pclk`` (chain 31), each of at
 most 400 flops. With 32 subqueues the ``clk`` domain holds about 5,700 scan
-flops, about 185 a chain.
+flops, 189 or 190 a chain after stitching.
 
 Floorplan
 ---------
 
 The die is a rectangle 3:2 taller than wide. Its core area is the cell area
-after synthesis, plus the layout allowance (scan flops, hold buffers, 12%
-for repair and tree) and the taps, plus the macros (13,202 um2), divided by
-the starting utilization of 53%. The script flow/floorplan.tcl computes it
-from the netlist and records the figures in floorplan.rpt.
+after synthesis, plus the layout allowance (scan flops, five hold buffers a
+macro input, 12% for repair and tree) and the taps, plus the macros (13,202
+um2), divided by the starting utilization of 53%. The script
+flow/floorplan.tcl computes it from the netlist, checks that each region
+holds its own cells at 53%, and records the figures in floorplan.rpt. With 32
+subqueues it gives a core of 155.8 by 233.8 um and a die of 158.0 by 236.0
+um (runs/outline_53.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Available
+     - Needed at 53%
+   * - west and east strips, width
+     - 12.1 um
+     - 5.0 um
+   * - pin channels of the cluster
+     - 6,065 um2
+     - 1,480 um2
+   * - control area below the cluster
+     - 10,162 um2
+     - 9,940 um2
+
+The control area binds, and the pool cluster takes 168.5 um of the core
+height (72%), more than the two thirds first planned.
 
 Data flows west to east. Enqueue pins are placed on the west edge and
 dequeue pins on the east edge, both beside the pool cluster. APB, telemetry,
@@ -193,7 +215,9 @@ test, clocks and resets are on the south edge. Horizontal pins use M4 and
 M6, vertical pins M5 and M7.
 
 The ten pool macros form one cluster at the top of the core, in five
-columns. Each column holds one 128-bit slice of both banks, bank 0 above
+columns. Bank 1 stands ten M4 pitches (0.48 um) below bank 0, because a
+memory's lowest pin is too close to the obstruction of a memory that abuts
+it (runs/bank_abutment.rst). Each column holds one 128-bit slice of both banks, bank 0 above
 bank 1, so a slice's write data and read select stay in one channel. The
 macros' pins are all on their left edge in M4, so the four header columns
 are placed in two face-to-face pairs (the left one of each mirrored) around
@@ -217,17 +241,20 @@ straps at a 5.2 um pitch, the densest that the layer rules allow.
 
 Supply enters from bumps at a 50 um pitch, the first 25 um in from the
 southwest corner, VDD and VSS alternating in a checkerboard (VDD where the
-column and row indices add to an even number). On a die about 174 um wide
-the bumps fall in three columns and five rows, eight VDD and seven VSS. Each
+column and row indices add to an even number). On a die 158 um wide and 236
+um tall the bumps fall in three columns and five rows, eight VDD and seven
+VSS. Each
 bump is modelled as feed points on the M9 straps under a 25 um footprint,
 written by scripts/power_sources.py into signoff/power_sources.toml.
 
 The static IR limit is 3% at 1.25 times the virus power, which is 2.4% at
-the virus power itself. An early estimate on the placed design at 64 mW,
+the virus power itself. An early estimate on the first placement at 64 mW,
 with the current spread by cell activity, gave 1.09% on VDD and 1.46% on
-VSS (runs/02_first_placement.rst). A first mesh at a 10 um pitch gave 2.07%
-on VSS in the southeast corner, farthest from a VSS bump, which is why the
-mesh is packed as tight as its rules allow.
+VSS, after a first mesh at a 10 um pitch had given 2.07% on VSS in the
+corner farthest from a VSS bump (runs/early_ir.rst). The mesh is therefore
+packed as tight as its rules allow. On the 53% outline the same estimate
+gives 1.12% and 1.57% (runs/outline_53.rst). The signed-off check, which
+adds the SRAM draw of the requirements, reads higher (see the README).
 
 Test
 ----
