@@ -48,6 +48,9 @@ step "sign-off: early, on the placed layout" signoff_early
 step "floorplan check fails on a moved pin" tests/cases/floorplan_pin_edge/run.sh
 step "four-state check of the control outputs" make xcheck
 step "four-state check fails without the deq_valid reset" tests/cases/xcheck_deq_valid_reset/run.sh
+step "SLVT check fails on a 30% share" tests/cases/slvt_share_over/run.sh
+step "scan check fails on 33 chains and a 401-flop chain" tests/cases/scan_chain_limits/run.sh
+step "IR map fails on a missing or empty rail" tests/cases/ir_map_empty_rail/run.sh
 
 echo
 for name in "${failures[@]}"; do
