@@ -48,8 +48,9 @@ plusargs in design.json.
      - Within a step the eviction comes before the pick, which sees the list
        without the victim. Picked headers leave their list and can no longer
        be evicted.
-     - ``test=random`` seeds at the threshold with a grant every other cycle,
-       checked against the model
+     - ``test=directed`` (traffic at the threshold with a grant every other
+       cycle, and an eviction beside a pick of the same subqueue) and the
+       ``test=random`` seeds, every output against the model
    * - R4
      - With a grant every cycle, a status committed one cycle after the grant
        shows a length two headers behind, and the nonempty rule either allows
@@ -99,7 +100,8 @@ plusargs in design.json.
      - low
      - An age matrix keeps the exact order of head times without wrap. The
        16-bit stamp only gives the telemetry wait time.
-     - ``test=directed`` (staggered heads, pause over 65,536 cycles)
+     - ``test=aging`` (heads exposed 10,000 cycles apart, pause of 66,000
+       cycles, and a head parked in every subqueue past four counter wraps)
    * - R10
      - Hold buffers on 1,540 macro inputs, endcaps and taps, port buffers,
        tree and repair add about 20,000 cells, so 64 subqueues land near
@@ -150,8 +152,10 @@ plusargs in design.json.
      - The held data has no reset and loads only while the handshake is idle.
        After an APB reset the sender waits for the acknowledge to return idle
        before sending the reset values.
-     - ``test=resets`` (``presetn`` during a transfer); crossing check of the
-       held data as qualified
+     - ``test=resets`` (``presetn`` while a quantum write waits for the
+       core, then traffic whose order differs for each quantum); sign-off
+       crossing check with the held data listed as qualified. The simulation
+       cannot show a mix of bits, only the value the core ends on.
    * - F5
      - A picked header evicted before its grant leaves the deficit charge
        undefined, and so does an arrival between a pick and its grant.
