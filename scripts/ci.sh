@@ -41,7 +41,7 @@ signoff_early() {
   [ $status -eq 0 ] && verdict build/ci-signoff-early.log
 }
 
-step "sign-off: lock, design, bench, mutants" signoff_only lock,design,bench,mutants function
+step "sign-off: lock, design, bench, coverage, mutants" signoff_only lock,design,bench,coverage,mutants function
 step "flow through global placement" make ci-flow
 step "equivalence of the placed netlist" make lec
 step "sign-off: early, on the placed layout" signoff_early
