@@ -273,4 +273,12 @@ the RTL, and the self-checking testbench (tb/fqs_tb.sv) is written from the
 specification by a different author than the RTL. Its workload run is the
 power virus, which also gives the activity for power and IR drop.
 
-The RTL is not frozen yet.
+RTL freeze
+----------
+
+The RTL is frozen at commit 1e26c69. Synthesis of it gives 33,474 cells
+(6,037 registers) and 17,299 um2 with the macros, and the floorplan counts
+4,365 um2 of standard cells by their LEF sizes. At 53% starting utilization
+and 3:2 this gives a core of 155.8 by 233.8 um and a die of 158.0 by 236.0
+um. A later RTL change needs a reason from a report, a review or a failing
+test, and is recorded in runs/.
