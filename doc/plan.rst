@@ -253,8 +253,10 @@ with the current spread by cell activity, gave 1.09% on VDD and 1.46% on
 VSS, after a first mesh at a 10 um pitch had given 2.07% on VSS in the
 corner farthest from a VSS bump (runs/early_ir.rst). The mesh is therefore
 packed as tight as its rules allow. On the 53% outline the same estimate
-gives 1.12% and 1.57% (runs/outline_53.rst). The signed-off check, which
-adds the SRAM draw of the requirements, reads higher (see the README).
+gives 1.12% and 1.57% (runs/outline_53.rst). The sign-off IR check on the
+virus run, with the SRAM draw of the requirements added, reads 2.15% on VDD
+and 2.29% on VSS (runs/signoff_full.rst). Both worst points lie in the west
+strip beside the enqueue register, which is where the hot-spot work starts.
 
 Test
 ----

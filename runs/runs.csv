@@ -6,3 +6,4 @@ macro-bufx8,views,routed extraction,56.0,0.0,9.9,0,5,19007,macro_clock.rst
 bank-gap,views,routed extraction,56.0,0.0,10.9,0,0,19052,bank_abutment.rst
 port-buffers,views,routed extraction,42.5,0.0,8.8,0,5,19019,port_buffers.rst
 outline-53,views,routed extraction,51.1,0.0,6.9,0,0,19002,outline_53.rst
+signoff-full,views,sign-off extraction,40.9,0.0,8.0,0,0,18757,signoff_full.rst

@@ -11,7 +11,7 @@ ASAP7, is hardened flat with twelve SRAM macros, and has an APB register
 port, an IEEE 1149.1 TAP and a memory BIST. The ports and registers are
 specified in doc/interface.rst, and the implementation in doc/plan.rst.
 
-![routed layout](doc/layout.png)
+![placed layout](doc/layout.png)
 
 The picture shows the placed block (158.0 by 236.0 um): the ten pool macros
 in five columns at the top, with the header columns in face-to-face pairs
@@ -21,9 +21,13 @@ rest on the south edge.
 
 ## Status
 
-The block is **not signed off**. SIGNOFF_STATUS
+The whole sign-off run on commit 2c490d7 gave **SIGNOFF PASS** in every
+mode and corner, and the project's own checks pass on the same layout. The
+block is still **not declared signed off**, because `make signoff` has not
+yet been run end to end from a clean checkout, and the IR hot-spot work (with
+maps after it) is open. Both are listed in signoff/pending.
 
-Figures come from commit FIGURE_COMMIT and the runs named in each row:
+Figures come from commit 2c490d7 and the runs named in each row:
 "sign-off" is `signoff run signoff/fqs.toml --record` on that commit
 (runs/signoff.csv), "bench" its workload run, and "own" the project's own
 checks of `make signoff`.
@@ -35,22 +39,27 @@ checks of `make signoff`.
 | Evictions per arrival, pool full | 100% | 100% | bench, window without grants |
 | Dropped arrivals (full write bank), share of evictions | as low as the reserve allows | 5.1% at the default threshold of 448 | bench, window with grants in two cycles of three |
 | Grant to header | at most 5 cycles | 4 cycles, checked on every header | every bench run |
-| Setup, every mode, SS | slack >= 0 | SETUP_SLACK | sign-off |
-| Hold, every mode, SS and FF | slack >= 0 | HOLD_SLACK | sign-off |
+| Setup, every mode, SS | slack >= 0 | +40.9 ps (func, capture, mbist at SS) | sign-off |
+| Hold, every mode, SS and FF | slack >= 0 | +8.0 ps (every mode at FF) | sign-off |
 | Static IR drop at virus power | 2.4% per rail | VDD 2.15%, VSS 2.29% | sign-off (maps in doc/ir/) |
-| Power at the virus | | POWER_MW | sign-off |
+| Power at the virus | | 64.4 mW, 42.0 mW of it in the memories | sign-off |
 | SLVT share | at most 25% of cells | 4.6% (1,887 of 40,853) | own |
 | Scan chains | at most 32, none over 400 flops | 32, longest 190 | own |
 | Scan shift through every chain | passes | passes (32 chains, final netlist) | own |
 | No unknown control output after reset | none | none (3 seeds, four-state) | own |
 | Starting utilization, 3:2 outline | 53% | 53.0% planned, 50.9% placed | flow/floorplan.tcl, check_floorplan |
 | Instances | about 50,000 | 48,337 without fill (40,853 cells, 7,472 taps, 12 macros) | final layout |
-| Coverage | 90% lines and branches | COVERAGE | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | MUTANTS | sign-off |
+| Coverage | 90% lines and branches | 99.1% lines, 99.5% branches | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control | sign-off |
 
 Open items, each with its figure and cause, are listed in signoff/pending.
 The hot-spot work on the IR maps (straps, vias and clock-buffer spreading,
-with maps before and after) has only its "before" maps so far.
+with maps before and after) has only its "before" maps so far. Known
+weaknesses: the memories have typical views only, so paths through them,
+power and IR drop are estimates; one mutant survives (a clock-gate enable of
+an age-matrix row stuck on, which no port can show); the memory-test fault
+run makes every macro model faulty at once, so a lost fail flag of a single
+memory is not caught. The run record is runs/signoff_full.rst.
 
 The RTL is frozen at commit 1e26c69. Synthesis of it gives 33,474 cells
 (6,037 registers) and 17,299 um2 with the macros, of which the floorplan
