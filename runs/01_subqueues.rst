@@ -24,10 +24,7 @@ and with 32 subqueues, changing only ``NUM_SUBQUEUES`` in rtl/fqs_pkg.sv
      - 17,300.6
      - +2
 
-The synthesis log reads, for 64 and 32 subqueues::
-
-   [FLOW-040] 56843 cells, 10182 of them registers, area 20489.5; the clock of 1205 ps is met with 2 ps to spare
-   [FLOW-040] 33238 cells, 6036 of them registers, area 17300.6; the clock of 1205 ps is met with 2 ps to spare
+The synthesis log lines behind the table are kept in tools/log_excerpts.rst.
 
 At 64 subqueues the worst estimated path runs from a list-nonempty flag
 through the victim search into an age-matrix stamp, and at 32 from a

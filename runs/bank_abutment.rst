@@ -2,10 +2,8 @@ Router markers between the memory banks
 =======================================
 
 Every routed layout of run macro-bufx8 kept five markers, one at the lower
-edge of each bank 0 memory. The router gave up on them after eleven rounds
-(``detail_route.log``)::
-
-    [WARNING DRT-9910] 5 violations are left after 11 rounds; this layout does not close.
+edge of each bank 0 memory. The router gave up on them after eleven rounds, with
+five violations left (``detail_route.log``, line in tools/log_excerpts.rst).
 
 ``detail_route_drc.rpt`` names the pin's net and the bank 1 memory below it::
 

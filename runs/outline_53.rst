@@ -57,10 +57,9 @@ The density of 5 um bins after detailed placement averages 37% below the
 cluster and 18% beside it. Seven bins exceed 80% and two exceed 90% (the
 highest is 95%). All seven lie at the height of the bank boundary (y 145 to
 165 um), in the west strip and in the channel of the descriptor column. The
-global router reports::
-
-    [INFO GRT-9010] 219 gcell edges exceed the adjusted capacity by 220 tracks; all have free tracks.
-    [INFO GRT-9010] 183 gcell edges exceed the adjusted capacity by 183 tracks; all have free tracks.
+global router reports 219 gcell edges over the adjusted capacity before
+repair and 183 after it, each by one track and all with free tracks (lines
+in tools/log_excerpts.rst).
 
 Of the 182 edges in the congestion report after repair, 124 lie over the
 east link memory and the channel between the two link memories (x 80 to
