@@ -181,33 +181,46 @@ flops, 189 or 190 a chain after stitching.
 Floorplan
 ---------
 
-The die is a rectangle 3:2 taller than wide. Its core area is the cell area
-after synthesis, plus the layout allowance (scan flops, five hold buffers a
-macro input, 12% for repair and tree) and the taps, plus the macros (13,202
-um2), divided by the starting utilization of 53%. The script
-flow/floorplan.tcl computes it from the netlist, checks that each region
-holds its own cells at 53%, and records the figures in floorplan.rpt. With 32
-subqueues it gives a core of 155.8 by 233.8 um and a die of 158.0 by 236.0
-um (runs/outline_53.rst).
+The die is a rectangle 3:2 taller than wide. Its core area is the area of
+the netlist as it enters placement, divided by the starting utilization of
+53%: the cells after synthesis (4,365 um2), the growth of the flops that are
+swapped for scan flops (436 um2), the taps (197 um2) and the macros (13,202
+um2). Repair, the clock tree and hold buffers come later and raise the
+utilization. The script flow/floorplan.tcl computes the outline from the
+netlist and records its figures in floorplan.rpt. It gives a core of 151.3
+by 227.1 um and a die of 153.5 by 229.2 um (35,179 um2). At global
+placement the utilization is 54.0%, because the port buffers (358 um2) are
+added with the pins.
+
+Each region must then hold its own cells at the end of the flow below a
+density ceiling of 60%. In run outline-53 the global router met the capacity
+of a gcell edge only where the cell density of the 10 um window around it
+was 63% or more (the lowest tenth of the 160 congested edges; the median was
+75%), and it had no overflow. The estimate for each region takes its own
+logic with 12% for repair and the tree, plus its share of the taps. The
+edge strips also take one buffer a port, and the pin channels take the hold
+buffers of the macro inputs (five a pin). The free map hands out the pool
+addresses, so it is counted with the pool registers in the pin channels,
+where the placer had put three quarters of it in run outline-53.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Available
-     - Needed at 53%
-   * - west and east strips, width
-     - 12.1 um
-     - 5.0 um
+     - Size
+     - Density at the end of the flow
+   * - west and east strips
+     - 9.85 um wide
+     - 22.8% and 22.9%
    * - pin channels of the cluster
      - 6,065 um2
-     - 1,480 um2
+     - 17.7%
    * - control area below the cluster
-     - 10,162 um2
-     - 9,940 um2
+     - 7,618 um2 outside the link memories
+     - 58.8%
 
 The control area binds, and the pool cluster takes 168.5 um of the core
-height (72%), more than the two thirds first planned.
+height (74%).
 
 Data flows west to east. Enqueue pins are placed on the west edge and
 dequeue pins on the east edge, both beside the pool cluster. APB, telemetry,

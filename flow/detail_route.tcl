@@ -12,7 +12,42 @@ set_propagated_clock [all_clocks]
 source $env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $env(THREADS)
 
-detailed_route -output_drc $env(RUN_DIR)/detail_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set drc_report $env(RUN_DIR)/detail_route_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# The router can end with a few markers between two nets that it could not
+# pull apart in its own rounds. Those nets lose their wires and are routed again.
+proc marker_nets {report} {
+    set nets {}
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*srcs:} $line]} {
+            foreach {-> name} [regexp -all -inline {net:(\S+)} $line] { lappend nets $name }
+        }
+    }
+    close $handle
+    return [lsort -unique $nets]
+}
+proc marker_count {report} {
+    set handle [open $report]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+set block [ord::get_db_block]
+for {set round 1} {$round <= 3 && [marker_count $drc_report]} {incr round} {
+    set nets [marker_nets $drc_report]
+    puts "detail_route: round $round routes [llength $nets] nets again: $nets"
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+}
+set markers [marker_count $drc_report]
+if {$markers} {
+    error "$markers router markers are left, see $drc_report"
+}
 check_placement
 
 write_db $env(RUN_DIR)/detail_route.odb

@@ -32,24 +32,23 @@ foreach inst [$block getInsts] {
     if {[string match DFFHQN* [$master getName]]} { incr flops }
 }
 
-# layout allowance
+# outline
+# The outline holds the netlist as it enters placement at the target utilization:
+# the synthesized cells with the scan flops swapped in, the taps and the macros.
 set site_width 0.054
 set row_height 0.270
 set target_utilization 0.53
 set aspect 1.5
 set flop_growth [expr {[master_area SDFHx1_ASAP7_75t_R] - [master_area DFFHQNx1_ASAP7_75t_R]}]
 set scan_growth [expr {$flops * $flop_growth}]
-set hold_buffers [expr {5 * $macro_inputs * [master_area BUFx2_ASAP7_75t_R]}]
-set repair_growth [expr {0.12 * $cell_area}]
 set tap_area [master_area TAPCELL_ASAP7_75t_R]
 set tap_pitch 25.0
-set planned [expr {$cell_area + $scan_growth + $hold_buffers + $repair_growth}]
+set netlist_area [expr {$cell_area + $scan_growth}]
 
-# outline at the target utilization
 # The tap count follows the outline, so the sizing is repeated once with the first estimate.
 set taps 0.0
 for {set pass 0} {$pass < 2} {incr pass} {
-    set core_area [expr {($planned + $taps + $macro_area) / $target_utilization}]
+    set core_area [expr {($netlist_area + $taps + $macro_area) / $target_utilization}]
     set core_width [expr {sqrt($core_area / $aspect)}]
     set core_height [expr {$aspect * $core_width}]
     set rows [expr {$core_height / $row_height}]
@@ -86,16 +85,19 @@ proc on_track {y pitch} {
 set cluster_top [on_track [expr {$margin + $core_height - 0.1}] $m4_pitch]
 set cluster_bottom [expr {$cluster_top - $cluster_height}]
 
-# room beside and below the cluster
-# Each area must hold its own cells at the target utilization: the edge strips
-# the enqueue and dequeue registers with their port buffers, the pin channels
-# the pool registers and the hold buffers of the macro inputs, and the control
-# area all other logic, the taps and the two link memories with their keep-outs.
+# density of each area at the end of the flow
+# Repair, the tree and hold fixing come after placement and add to each area's
+# own cells, and the hold buffers of the macro inputs go to the pin channels.
+# The free map hands out pool addresses and sits with the pool registers.
+# No area may then exceed the density ceiling that routing allows.
+set repair_growth 0.12
+set density_ceiling 0.60
+set hold_buffers [expr {5 * $macro_inputs * [master_area BUFx2_ASAP7_75t_R]}]
 set port_buffer [master_area $env(PORT_BUFFER)]
-set unit_area [dict create u_enq 0.0 u_deq 0.0 u_pool 0.0]
+set unit_area [dict create u_enq 0.0 u_deq 0.0 u_pool 0.0 u_free 0.0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![regexp {^(u_enq|u_deq|u_pool)\.} [$inst getName] -> unit]} continue
+    if {[$master isBlock] || ![regexp {^(u_enq|u_deq|u_pool|u_free)\.} [$inst getName] -> unit]} continue
     set area [master_area [$master getName]]
     if {[string match DFFHQN* [$master getName]]} {
         set area [expr {$area + $flop_growth}]
@@ -106,25 +108,28 @@ set ports [dict create enq 0 deq 0]
 foreach port [get_ports *] {
     if {[regexp {^(enq|deq)_} [get_name $port] -> side]} { dict incr ports $side }
 }
-set west_cells [expr {[dict get $unit_area u_enq] + [dict get $ports enq] * $port_buffer}]
-set east_cells [expr {[dict get $unit_area u_deq] + [dict get $ports deq] * $port_buffer}]
-set channel_cells [expr {[dict get $unit_area u_pool] + $hold_buffers}]
-set control_cells [expr {$planned + $taps - $west_cells - $east_cells - $channel_cells}]
+set tap_density [expr {$taps / ($core_width * $core_height)}]
+set pool_logic [expr {[dict get $unit_area u_pool] + [dict get $unit_area u_free]}]
+set control_logic [expr {$netlist_area - [dict get $unit_area u_enq] - [dict get $unit_area u_deq] - $pool_logic}]
 
 set strip [expr {$cluster_x - $margin}]
-set strip_needed [expr {$halo + max($west_cells, $east_cells) / ($target_utilization * $cluster_height)}]
+set strip_room [expr {($strip - $halo) * $cluster_height}]
+set west_cells [expr {(1 + $repair_growth) * [dict get $unit_area u_enq] + [dict get $ports enq] * $port_buffer + $tap_density * $strip_room}]
+set east_cells [expr {(1 + $repair_growth) * [dict get $unit_area u_deq] + [dict get $ports deq] * $port_buffer + $tap_density * $strip_room}]
 set channel_room [expr {3 * ($channel - 2 * $halo) * $cluster_height}]
-set channel_needed [expr {$channel_cells / $target_utilization}]
-set control_room [expr {$core_width * ($cluster_bottom - $margin)}]
-set control_needed [expr {$control_cells / $target_utilization + 2 * ($link_width + 2 * $halo) * ($link_height + 2 * $halo)}]
-if {$strip < $strip_needed} {
-    error [format "edge strips of %.1f um, %.1f um needed" $strip $strip_needed]
-}
-if {$channel_room < $channel_needed} {
-    error [format "pin channels hold %.0f um2, %.0f um2 needed" $channel_room $channel_needed]
-}
-if {$control_room < $control_needed} {
-    error [format "control area of %.0f um2, %.0f um2 needed" $control_room $control_needed]
+set channel_cells [expr {(1 + $repair_growth) * $pool_logic + $hold_buffers + $tap_density * $channel_room}]
+set link_keepout [expr {2 * ($link_width + 2 * $halo) * ($link_height + 2 * $halo)}]
+set control_room [expr {$core_width * ($cluster_bottom - $halo - $margin) - $link_keepout}]
+set control_cells [expr {(1 + $repair_growth) * $control_logic + $tap_density * $control_room}]
+
+set densities [dict create \
+    west [expr {$west_cells / $strip_room}] east [expr {$east_cells / $strip_room}] \
+    channels [expr {$channel_cells / $channel_room}] control [expr {$control_cells / $control_room}]]
+dict for {area density} $densities {
+    puts [format "density at the end of the flow, %s area: %.1f%%" $area [expr {100 * $density}]]
+    if {$density > $density_ceiling} {
+        error [format "%s area at %.1f%%, over the %.0f%% ceiling" $area [expr {100 * $density}] [expr {100 * $density_ceiling}]]
+    }
 }
 
 set die_width [expr {$core_width + 2 * $margin}]
@@ -133,6 +138,22 @@ initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# A macro's pin edge lies halfway between two M5 tracks. With a track on the
+# edge itself, the router's M5 access to two neighbouring M4 pins collided and
+# left a short that its own rounds could not remove. Each macro moves towards
+# its pin side, so that columns placed back to back cannot overlap.
+set m5_pattern [[$block findTrackGrid [[$db getTech] findLayer M5]] getGridPatternX 0]
+set m5_origin [ord::dbu_to_microns [lindex $m5_pattern 0]]
+set m5_pitch [ord::dbu_to_microns [lindex $m5_pattern 2]]
+proc between_tracks {x width orient} {
+    global m5_origin m5_pitch
+    set edge [expr {$orient eq "MY" ? $x + $width : $x}]
+    set tracks [expr {($edge - $m5_origin) / $m5_pitch - 0.5}]
+    set tracks [expr {$orient eq "MY" ? ceil($tracks - 1e-6) : floor($tracks + 1e-6)}]
+    set snapped [expr {$m5_origin + ($tracks + 0.5) * $m5_pitch}]
+    return [expr {$snapped - $edge + $x}]
+}
 
 # pool macros: five columns, bank 0 over bank 1, pairs face to face
 set column_x [dict create \
@@ -158,6 +179,7 @@ foreach inst [$block getInsts] {
     } else {
         continue
     }
+    set x [between_tracks $x [ord::dbu_to_microns [[$inst getMaster] getWidth]] $orient]
     place_macro -macro_name $name -location [list $x $y] -orientation $orient
     lappend placed $name
 }
@@ -175,7 +197,9 @@ set linked 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] getName] eq "fakeregfile_128x64" && [regexp {u_link.u_copy_(deq|evict)\.} $name -> copy]} {
-        place_macro -macro_name $name -location [list [dict get $link_x $copy] $link_y] -orientation [dict get $link_orient $copy]
+        set orient [dict get $link_orient $copy]
+        set x [between_tracks [dict get $link_x $copy] $link_width $orient]
+        place_macro -macro_name $name -location [list $x $link_y] -orientation $orient
         incr linked
     }
 }
@@ -207,12 +231,14 @@ source flow/pins.tcl
 set record [open $env(RUN_DIR)/floorplan.rpt w]
 foreach {key value} [list \
     cell_area_um2 $cell_area macro_area_um2 $macro_area flops $flops macro_inputs $macro_inputs \
-    scan_growth_um2 $scan_growth hold_buffers_um2 $hold_buffers repair_growth_um2 $repair_growth tap_area_um2 $taps \
-    planned_utilization [expr {($planned + $taps + $macro_area) / ($core_width * $core_height)}] \
+    scan_growth_um2 $scan_growth tap_area_um2 $taps \
+    planned_utilization [expr {($netlist_area + $taps + $macro_area) / ($core_width * $core_height)}] \
     target_utilization $target_utilization core_width_um $core_width core_height_um $core_height \
     die_width_um $die_width die_height_um $die_height halo_um $halo channel_um $channel \
-    strip_um $strip strip_needed_um $strip_needed channel_cells_um2 $channel_cells channel_room_um2 $channel_room \
-    control_needed_um2 $control_needed control_room_um2 $control_room \
+    strip_um $strip density_ceiling $density_ceiling \
+    west_density [dict get $densities west] east_density [dict get $densities east] \
+    channel_density [dict get $densities channels] control_density [dict get $densities control] \
+    hold_buffers_um2 $hold_buffers control_cells_um2 $control_cells control_room_um2 $control_room \
     cluster_x_um $cluster_x cluster_bottom_um $cluster_bottom cluster_top_um $cluster_top] {
     puts $record [format "%s %.3f" $key $value]
 }

@@ -13,6 +13,9 @@ COLUMNS = ["hdr0", "hdr1", "hdr2", "hdr3", "desc"]
 MAX_CHAINS = 32
 MAX_CHAIN_LENGTH = 400
 PLANNED_UTILIZATION = 0.53
+ASPECT = 1.5
+DIE_AREA_UM2 = (34700.0, 35300.0)
+AREAS = ["west", "east", "channel", "control"]
 GRID = 0.001
 
 
@@ -119,11 +122,30 @@ def check_utilization(components, masters, record, low, high, faults, figures):
     utilization = used / core
     figures["utilization"] = f"{100 * utilization:.1f}%"
     if not low <= utilization <= high:
-        faults.append(f"utilization {100 * utilization:.1f}% outside {100 * low:.0f}% to {100 * high:.0f}%")
+        faults.append(f"utilization {100 * utilization:.1f}% outside {100 * low:.1f}% to {100 * high:.1f}%")
     planned = record["planned_utilization"]
-    figures["planned utilization"] = f"{100 * planned:.1f}% with the layout allowance"
-    if abs(planned - PLANNED_UTILIZATION) > 0.015:
+    figures["planned utilization"] = f"{100 * planned:.1f}%"
+    if abs(planned - PLANNED_UTILIZATION) > 0.005:
         faults.append(f"the outline is sized for {100 * planned:.1f}%, not {100 * PLANNED_UTILIZATION:.0f}%")
+
+
+def check_outline(die, record, faults, figures):
+    width, height = die[2] - die[0], die[3] - die[1]
+    area = width * height
+    figures["die"] = f"{width:.3f} x {height:.3f} um, {area:,.0f} um2"
+    if not DIE_AREA_UM2[0] <= area <= DIE_AREA_UM2[1]:
+        faults.append(f"die area {area:,.0f} um2 outside {DIE_AREA_UM2[0]:,.0f} to {DIE_AREA_UM2[1]:,.0f} um2")
+    core_aspect = record["core_height_um"] / record["core_width_um"]
+    if abs(core_aspect - ASPECT) > 0.01:
+        faults.append(f"core aspect {core_aspect:.3f}, not {ASPECT}")
+    ceiling = record["density_ceiling"]
+    densities = []
+    for name in AREAS:
+        density = record[f"{name}_density"]
+        densities.append(f"{name} {100 * density:.1f}%")
+        if density > ceiling:
+            faults.append(f"{name} area planned at {100 * density:.1f}%, over the {100 * ceiling:.0f}% ceiling")
+    figures["planned densities"] = ", ".join(densities)
 
 
 def check_macros(components, masters, rows, row_height, faults, figures):
@@ -313,7 +335,8 @@ def main():
     parser.add_argument("--record", required=True, help="floorplan.rpt of the floorplan stage")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flow", required=True, help="folder of the flow scripts")
-    parser.add_argument("--utilization", nargs=2, type=float, default=[0.46, 0.56])
+    parser.add_argument("--utilization", nargs=2, type=float, default=[0.525, 0.55],
+                        help="bounds of the placed utilization")
     parser.add_argument("--placed", action="store_true", help="legal placement with stitched chains")
     args = parser.parse_args()
 
@@ -324,6 +347,7 @@ def main():
     faults = []
     figures = {}
     check_utilization(components, masters, record, *args.utilization, faults, figures)
+    check_outline(die, record, faults, figures)
     row_height = masters["asap7sc7p5t"]["size"][1]
     check_macros(components, masters, layout["rows"], row_height, faults, figures)
     check_keepouts(layout, masters, record["halo_um"], row_height, args.placed, faults)

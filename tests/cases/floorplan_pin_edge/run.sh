@@ -1,22 +1,43 @@
 #!/usr/bin/env bash
 # enq_hdr[0] was moved from the west edge to the south edge of a scan-swapped
-# floorplan, so the floorplan check must fail on exactly that pin.
+# floorplan, and a second record plans the control area over its density
+# ceiling. The floorplan check must fail on that pin alone with the first
+# record, and on the pin and the control area with the second.
+# make_case.py writes the inputs from a flow folder.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 case_dir=tests/cases/floorplan_pin_edge
 lef_dir="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef"
+lefs=("$lef_dir/asap7_tech_1x_201209.lef" "$lef_dir"/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef
+    "$lef_dir/fakeram_256x128.lef" "$lef_dir/fakeram_256x64.lef" "$lef_dir/fakeregfile_128x64.lef")
+failed=0
 
-output=$(python3 scripts/check_floorplan.py \
-    --def "$case_dir/fqs.def.gz" --record "$case_dir/floorplan.rpt" --flow flow \
-    --lef "$lef_dir/asap7_tech_1x_201209.lef" "$lef_dir"/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef \
-        "$lef_dir/fakeram_256x128.lef" "$lef_dir/fakeram_256x64.lef" "$lef_dir/fakeregfile_128x64.lef")
-status=$?
-echo "$output"
+expect_faults() {
+  local record="$1" count="$2" output status
+  shift 2
+  output=$(python3 scripts/check_floorplan.py --def "$case_dir/fqs.def.gz" --record "$record" --flow flow --lef "${lefs[@]}")
+  status=$?
+  echo "$output"
+  local ok=1
+  [ "$status" -eq 1 ] || ok=0
+  [ "$(grep -c '^fault:' <<<"$output")" -eq "$count" ] || ok=0
+  for pattern in "$@"; do
+    grep -q "^fault: $pattern" <<<"$output" || ok=0
+  done
+  if [ "$ok" -eq 1 ]; then
+    echo "floorplan_pin_edge: failed as expected with $record"
+  else
+    echo "floorplan_pin_edge: did not fail as expected with $record"
+    failed=1
+  fi
+}
 
-faults=$(grep -c '^fault:' <<<"$output")
-if [ "$status" -eq 1 ] && [ "$faults" -eq 1 ] && grep -q '^fault: pin enq_hdr\[0\] .* is not on the west edge' <<<"$output"; then
-    echo "floorplan_pin_edge: 1 passed, 0 failed"
+expect_faults "$case_dir/floorplan.rpt" 1 'pin enq_hdr\[0\] .* is not on the west edge'
+expect_faults "$case_dir/floorplan_over.rpt" 2 'pin enq_hdr\[0\] .* is not on the west edge' \
+    'control area planned at 65.0%, over the 60% ceiling'
+if [ "$failed" -eq 0 ]; then
+  echo "floorplan_pin_edge: 2 passed, 0 failed"
 else
-    echo "floorplan_pin_edge: 0 passed, 1 failed"
-    exit 1
+  echo "floorplan_pin_edge: failed"
+  exit 1
 fi
