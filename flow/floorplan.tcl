@@ -139,20 +139,31 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# A macro's pin edge lies halfway between two M5 tracks. With a track on the
-# edge itself, the router's M5 access to two neighbouring M4 pins collided and
-# left a short that its own rounds could not remove. Each macro moves towards
-# its pin side, so that columns placed back to back cannot overlap.
+# The memories' pins are small M4 squares on one edge. Each macro is moved
+# towards its pin side until the pin centres lie halfway between two M5
+# tracks. With a track over the pins, the router's accesses to neighbouring
+# pins collided and left shorts that its own rounds could not remove, and
+# moving towards the pin side keeps columns placed back to back apart.
 set m5_pattern [[$block findTrackGrid [[$db getTech] findLayer M5]] getGridPatternX 0]
 set m5_origin [ord::dbu_to_microns [lindex $m5_pattern 0]]
 set m5_pitch [ord::dbu_to_microns [lindex $m5_pattern 2]]
-proc between_tracks {x width orient} {
+proc pin_depth {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] { return [ord::dbu_to_microns [$box getDX]] }
+        }
+    }
+    error "[$master getName] has no signal pin"
+}
+proc between_tracks {x master orient} {
     global m5_origin m5_pitch
-    set edge [expr {$orient eq "MY" ? $x + $width : $x}]
-    set tracks [expr {($edge - $m5_origin) / $m5_pitch - 0.5}]
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set depth [pin_depth $master]
+    set centre [expr {$orient eq "MY" ? $x + $width - $depth / 2 : $x + $depth / 2}]
+    set tracks [expr {($centre - $m5_origin) / $m5_pitch - 0.5}]
     set tracks [expr {$orient eq "MY" ? ceil($tracks - 1e-6) : floor($tracks + 1e-6)}]
-    set snapped [expr {$m5_origin + ($tracks + 0.5) * $m5_pitch}]
-    return [expr {$snapped - $edge + $x}]
+    return [expr {$x + $m5_origin + ($tracks + 0.5) * $m5_pitch - $centre}]
 }
 
 # pool macros: five columns, bank 0 over bank 1, pairs face to face
@@ -179,7 +190,7 @@ foreach inst [$block getInsts] {
     } else {
         continue
     }
-    set x [between_tracks $x [ord::dbu_to_microns [[$inst getMaster] getWidth]] $orient]
+    set x [between_tracks $x [$inst getMaster] $orient]
     place_macro -macro_name $name -location [list $x $y] -orientation $orient
     lappend placed $name
 }
@@ -198,7 +209,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] getName] eq "fakeregfile_128x64" && [regexp {u_link.u_copy_(deq|evict)\.} $name -> copy]} {
         set orient [dict get $link_orient $copy]
-        set x [between_tracks [dict get $link_x $copy] $link_width $orient]
+        set x [between_tracks [dict get $link_x $copy] $link_master $orient]
         place_macro -macro_name $name -location [list $x $link_y] -orientation $orient
         incr linked
     }
