@@ -65,7 +65,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 6,
+    "seconds": 9,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
@@ -78,7 +78,7 @@
       "+test=resets",
       "+test=apb",
       "+test=mbist",
-      "+test=mbist +mbist_fault"
+      "+test=mbist +mbist_fault=u_bank0_hdr0,u_bank0_desc,u_bank1_hdr3,u_bank1_desc,u_copy_deq,u_copy_evict"
     ]
   },
   "spec": "doc/interface.rst",

@@ -51,6 +51,7 @@ step "four-state check fails without the deq_valid reset" tests/cases/xcheck_deq
 step "SLVT check fails on a 30% share" tests/cases/slvt_share_over/run.sh
 step "scan check fails on 33 chains and a 401-flop chain" tests/cases/scan_chain_limits/run.sh
 step "IR map fails on a missing or empty rail" tests/cases/ir_map_empty_rail/run.sh
+step "memory-test fault run fails on one memory's lost fail flag" tests/cases/mbist_single_fault/run.sh
 
 echo
 for name in "${failures[@]}"; do

@@ -1,10 +1,13 @@
 include = ["signoff/fqs.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 # The 256x128 memory's Liberty gives 2.39 to 2.42 mW in the virus run, against the estimate
 # of 3.5 mW at every-cycle access, so 1.11 mW is added to each. The 256x64 (2.38 mW) and the
@@ -100,3 +103,8 @@ reason = "counter select, held from the snapshot request until its acknowledge, 
 scheme = "qualified"
 from = ["u_apb.snap_data"]
 reason = "counter snapshot, held in the core from the acknowledge until the next request, and taken on the synchronised acknowledge"
+
+# a single memory's lost fail flag must fail the memory-test fault run
+[[fault]]
+patch = "tests/cases/mbist_single_fault/evict_compare.patch"
+fails = "bench:run/test=mbist,mbist_fault=u_bank0_hdr0,u_bank0_desc,u_bank1_hdr3,u_bank1_desc,u_copy_deq,u_copy_evict"
