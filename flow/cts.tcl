@@ -163,7 +163,25 @@ report_tns
 # repair at both corners
 repair_design
 repair_timing -setup -setup_margin $env(CTS_SETUP_MARGIN)
+# Hold repair may use the delay cells, which are barred as general buffers.
+unset_dont_use [get_lib_cells $env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $env(CTS_HOLD_MARGIN)
+set_dont_use [get_lib_cells $env(HOLD_CELLS)]
+
+# clock buffers apart
+# Under the virus the leaf buffers of the port registers crowded a few rail
+# segments of the edge strips, which carried the worst drop. Padding keeps
+# them from abutting on a row when the legalizer settles them.
+set clock_buffers {}
+foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set out [$inst findITerm Y]
+    if {$out ne "NULL" && [$out getNet] ne "NULL" && [[$out getNet] getSigType] eq "CLOCK"} {
+        lappend clock_buffers [$inst getName]
+    }
+}
+set_placement_padding -instances [get_cells $clock_buffers] -left $env(CTS_BUFFER_PADDING) -right $env(CTS_BUFFER_PADDING)
+puts "cts: [llength $clock_buffers] clock buffers padded by $env(CTS_BUFFER_PADDING) sites"
 detailed_placement
 check_placement
 

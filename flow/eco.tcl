@@ -67,7 +67,10 @@ if {!$setup_short && !$hold_short} {
         repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN) -skip_pin_swap
     }
     if {$hold_short} {
+        # Hold repair may use the delay cells, which are barred as general buffers.
+        unset_dont_use [get_lib_cells $env(HOLD_CELLS)]
         repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN)
+        set_dont_use [get_lib_cells $env(HOLD_CELLS)]
     }
     foreach inst $locked {
         if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }

@@ -28,7 +28,10 @@ report_tns
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $env(GRT_SETUP_MARGIN)
+# Hold repair may use the delay cells, which are barred as general buffers.
+unset_dont_use [get_lib_cells $env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $env(GRT_HOLD_MARGIN)
+set_dont_use [get_lib_cells $env(HOLD_CELLS)]
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $env(RUN_DIR)/global_route_congestion.rpt

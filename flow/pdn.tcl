@@ -13,18 +13,26 @@ set core [$block getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_width [expr {[ord::dbu_to_microns [$core xMax]] - $core_x}]
 
-# span of the macros
+# span of the macros, and of the link memories among them
 set cluster_left 1e9
 set cluster_right 0
+set link_left 1e9
+set link_right 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    set cluster_left [expr {min($cluster_left, [ord::dbu_to_microns [$box xMin]] - $core_x)}]
-    set cluster_right [expr {max($cluster_right, [ord::dbu_to_microns [$box xMax]] - $core_x)}]
+    set left [expr {[ord::dbu_to_microns [$box xMin]] - $core_x}]
+    set right [expr {[ord::dbu_to_microns [$box xMax]] - $core_x}]
+    set cluster_left [expr {min($cluster_left, $left)}]
+    set cluster_right [expr {max($cluster_right, $right)}]
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+        set link_left [expr {min($link_left, $left)}]
+        set link_right [expr {max($link_right, $right)}]
+    }
 }
 
-# Vertical straps are denser over the macros and the flow state below them,
-# and sparser over the edge strips, so each set is laid over its own span.
+# Vertical straps are laid span by span: the west strip, the cluster with the
+# control area below it, and the east strip.
 proc vertical_straps {layer width pitch from to} {
     set count [expr {int(floor(($to - $from) / $pitch))}]
     if {$count < 1} return
@@ -38,21 +46,29 @@ define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# M5, dense over the cluster. The straps are not snapped to tracks, and the dense set
-# starts 0.62 um in, so that none lands on a macro edge, where the M4 supply pins end,
-# or on a row end at the keep-out, where the rails stop. Either costs its vias.
-vertical_straps M5 0.12 4.32 0.5 $cluster_left
+# M5 at the dense pitch everywhere. The set over the cluster is not snapped to
+# tracks and starts 0.62 um in, so that no strap lands on a macro edge, where
+# the M4 supply pins end, or on a row end at the keep-out, where the rails stop.
+# Either costs its vias. The edge strips hold the port registers, which draw
+# most current under the virus, so they get the dense pitch too.
+vertical_straps M5 0.12 2.16 0.5 $cluster_left
 vertical_straps M5 0.12 2.16 [expr {$cluster_left + 0.62}] $cluster_right
-vertical_straps M5 0.12 4.32 [expr {$cluster_right + 1.0}] $core_width
+vertical_straps M5 0.12 2.16 [expr {$cluster_right + 1.0}] $core_width
 
 # M6 keeps 12 of each 84 tracks for supply, so the two 576-bit buses over the cluster
 # still find about 2,250 of the 2,625 tracks there.
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 
 # M7
-vertical_straps M7 0.544 21.6 2.0 $cluster_left
-vertical_straps M7 0.544 10.8 [expr {$cluster_left + 1.0}] $cluster_right
-vertical_straps M7 0.544 21.6 [expr {$cluster_right + 2.0}] $core_width
+# Without straps of their own the edge strips drew their current sideways
+# through M6 from the first strap over the cluster. The link memories draw
+# 4.6 mW each at one spot, farther from a VDD bump than any other macro, so
+# the straps over their span are as dense as over the strips.
+vertical_straps M7 0.544 4.32 1.0 $cluster_left
+vertical_straps M7 0.544 10.8 [expr {$cluster_left + 1.0}] [expr {$link_left - 2.0}]
+vertical_straps M7 0.544 4.32 [expr {$link_left - 2.0}] [expr {$link_right + 2.0}]
+vertical_straps M7 0.544 10.8 [expr {$link_right + 2.0}] $cluster_right
+vertical_straps M7 0.544 4.32 [expr {$cluster_right + 1.0}] $core_width
 
 # M8 and M9 carry supply alone, so they are packed as tight as their
 # 2 um width and 1 um spacing limits allow. The corners farthest from a bump
