@@ -194,6 +194,11 @@ views: gds
 	@$(STAGE) --name views_fast --inputs $(FLOW_DIR)/final.def flow/views.tcl $(SDC_ALL) \
 		--outputs $(FLOW_DIR)/views/$(DESIGN_TOP)_fast.lib \
 		--env $(STAGE_ENV) FAST_LIBS -- env VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS)" $(PNR) flow/views.tcl
+	@for mode in $(MODES); do \
+		$(STAGE) --name views_sdc_$$mode --inputs $(FLOW_DIR)/final.def flow/views_sdc.tcl $(SDC_ALL) \
+			--outputs $(FLOW_DIR)/views/$(DESIGN_TOP)_$$mode.sdc --env $(STAGE_ENV) -- \
+			env VIEW_MODE=$$mode VIEW_SDC=constraints/fqs_$$mode.sdc $(PNR) flow/views_sdc.tcl || exit 1; \
+	done
 	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/views/$(DESIGN_TOP).gds
 
 # four-state checks of the RTL and the stitched netlist

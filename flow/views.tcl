@@ -37,9 +37,23 @@ read_spef $views/$env(DESIGN_TOP)_$env(VIEW_CORNER).spef
 report_worst_slack -max
 report_worst_slack -min
 
+# The views handed to the chip carry no line that names the tool which wrote them.
+proc drop_stamp {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    regsub {\A(/\* |# )generated-by: [^\n]*\n} $text {} text
+    set handle [open $path w]
+    puts -nonewline $handle $text
+    close $handle
+}
+
 write_timing_model -library_name $env(DESIGN_TOP)_$env(VIEW_CORNER) $views/$env(DESIGN_TOP)_$env(VIEW_CORNER).lib
+drop_stamp $views/$env(DESIGN_TOP)_$env(VIEW_CORNER).lib
 if {$env(VIEW_CORNER) eq "slow"} {
-    write_abstract_lef $views/$env(DESIGN_TOP).lef
+    # Every layer in use is blocked over the die but for the pins, which keeps
+    # the abstract small and leaves the chip's router nothing to find inside.
+    write_abstract_lef -bloat_occupied_layers $views/$env(DESIGN_TOP).lef
+    drop_stamp $views/$env(DESIGN_TOP).lef
     write_verilog $views/$env(DESIGN_TOP).v
-    write_sdc $views/$env(DESIGN_TOP).sdc
 }

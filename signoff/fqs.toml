@@ -108,3 +108,15 @@ reason = "counter snapshot, held in the core from the acknowledge until the next
 [[fault]]
 patch = "tests/cases/mbist_single_fault/evict_compare.patch"
 fails = "bench:run/test=mbist,mbist_fault=u_bank0_hdr0,u_bank0_desc,u_bank1_hdr3,u_bank1_desc,u_copy_deq,u_copy_evict"
+# views kept in the repository, written by make views
+[[rebuilt]]
+committed = "views/fqs.lef"
+built = "$flow/views/fqs.lef"
+
+[[rebuilt]]
+committed = "views/fqs_slow.lib"
+built = "$flow/views/fqs_slow.lib"
+
+[[rebuilt]]
+committed = "views/fqs_fast.lib"
+built = "$flow/views/fqs_fast.lib"
