@@ -235,6 +235,8 @@ scan-flush: place
 
 # whole sign-off run, then the project's own checks
 SIGNOFF_LOG ?= build/signoff.log
+# --record writes the run's figures to runs/signoff.csv, --release applies the release bars
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUT ?= build/signoff/fqs
 IR_MAPS ?= build/ir_maps/{rail}.png
 IR_MAP_RUN ?= $(SIGNOFF_OUT)
@@ -246,7 +248,7 @@ OWN_CHECKS := check-slvt check-scan scan-flush-final xcheck ir-maps
 .PHONY: signoff own-checks $(OWN_CHECKS)
 signoff: views power-sources
 	@echo "signoff: whole run, log in $(SIGNOFF_LOG)"
-	@signoff run signoff/fqs.toml > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).exit; cat $(SIGNOFF_LOG)
+	@signoff run signoff/fqs.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).exit; cat $(SIGNOFF_LOG)
 	@$(MAKE) --no-print-directory own-checks; own=$$?; \
 	status=$$(cat $(SIGNOFF_LOG).exit); verdict=$$(tail -n 1 $(SIGNOFF_LOG)); \
 	case "$$status:$$verdict" in \

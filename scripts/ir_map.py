@@ -43,21 +43,57 @@ def read_drops(path, nominal):
     return values
 
 
-def colour(fraction):
-    return tuple(int(round(np.interp(fraction, ANCHORS, COLOURS[:, channel]))) for channel in range(3))
-
-
-def draw(values, rail, title, legend, out, bin_um, width_px):
-    import klayout.db as db
-    import klayout.lay as lay
-
+def bin_worst(values, bin_um):
     x, y, drop = values[:, 0], values[:, 1], values[:, 2]
     x0, y0 = math.floor(x.min()), math.floor(y.min())
     columns = int((x.max() - x0) // bin_um) + 1
     rows = int((y.max() - y0) // bin_um) + 1
     worst_bin = np.full((columns, rows), -1.0)
     np.maximum.at(worst_bin, (((x - x0) // bin_um).astype(int), ((y - y0) // bin_um).astype(int)), drop)
-    low, high = drop.min(), drop.max()
+    return x0, y0, worst_bin
+
+
+def peaks(values, bin_um, count, reach_um=10.0):
+    """Highest local maxima of the binned map, each with the median of the ring around it."""
+    x0, y0, worst_bin = bin_worst(values, bin_um)
+    inner = max(1, int(round(reach_um / 2 / bin_um)))
+    outer = 2 * inner
+    columns, rows = worst_bin.shape
+    found = []
+    for column, row in zip(*np.nonzero(worst_bin >= 0)):
+        value = worst_bin[column, row]
+        window = worst_bin[max(0, column - inner):column + inner + 1, max(0, row - inner):row + inner + 1]
+        if value < window.max():
+            continue
+        ring = worst_bin[max(0, column - outer):column + outer + 1, max(0, row - outer):row + outer + 1].copy()
+        mask = np.ones_like(ring, dtype=bool)
+        cx, cy = column - max(0, column - outer), row - max(0, row - outer)
+        mask[max(0, cx - inner):cx + inner + 1, max(0, cy - inner):cy + inner + 1] = False
+        around = ring[mask & (ring >= 0)]
+        surround = float(np.median(around)) if around.size else float("nan")
+        found.append((value, x0 + (column + 0.5) * bin_um, y0 + (row + 0.5) * bin_um, surround))
+    found.sort(reverse=True)
+    chosen = []
+    for peak in found:
+        if all(abs(peak[1] - other[1]) > 2 * reach_um or abs(peak[2] - other[2]) > 2 * reach_um for other in chosen):
+            chosen.append(peak)
+        if len(chosen) == count:
+            break
+    return chosen
+
+
+def colour(fraction):
+    return tuple(int(round(np.interp(fraction, ANCHORS, COLOURS[:, channel]))) for channel in range(3))
+
+
+def draw(values, rail, title, legend, out, bin_um, width_px, scale=None):
+    import klayout.db as db
+    import klayout.lay as lay
+
+    x, y, drop = values[:, 0], values[:, 1], values[:, 2]
+    x0, y0, worst_bin = bin_worst(values, bin_um)
+    columns, rows = worst_bin.shape
+    low, high = scale if scale else (drop.min(), drop.max())
     span = high - low if high > low else 1.0
 
     layout = db.Layout()
@@ -69,7 +105,7 @@ def draw(values, rail, title, legend, out, bin_um, width_px):
 
     # map, one box a bin
     for column, row in zip(*np.nonzero(worst_bin >= 0)):
-        level = min(LEVELS - 1, int((worst_bin[column, row] - low) / span * LEVELS))
+        level = min(LEVELS - 1, max(0, int((worst_bin[column, row] - low) / span * LEVELS)))
         left, bottom = x0 + column * bin_um, y0 + row * bin_um
         top.shapes(level_layers[level]).insert(db.DBox(left, bottom, left + bin_um, bottom + bin_um))
 
@@ -141,7 +177,11 @@ def main():
     parser.add_argument("--run", required=True, help="name of the run, shown on the map")
     parser.add_argument("--bin", type=float, default=2.0, help="bin size in um")
     parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
+    parser.add_argument("--scale", nargs=2, type=float, metavar=("LOW_MV", "HIGH_MV"),
+                        help="fixed colour scale, so that maps of two runs compare")
+    parser.add_argument("--peaks", type=int, default=0, help="list this many local peaks of each rail")
     args = parser.parse_args()
+    scale = tuple(value / 1e3 for value in args.scale) if args.scale else None
 
     failures = []
     for entry in args.rail:
@@ -159,12 +199,15 @@ def main():
         try:
             draw(values, rail, f"{rail}, run {args.run}: {figure}",
                  f"{len(values)} pins, worst pin in each {args.bin:g} um bin, red cross at the worst",
-                 out, args.bin, args.width)
+                 out, args.bin, args.width, scale)
         except Unreadable as error:
             print(f"ir_map: {rail}: {error}")
             failures.append(rail)
             continue
         print(f"ir_map: {rail}: {figure}, {len(values)} pins, map in {out}")
+        for drop, px, py, surround in peaks(values, args.bin, args.peaks):
+            print(f"ir_map: {rail}: peak {1e3 * drop:.2f} mV ({100 * drop / args.supply:.2f}%) at ({px:.0f}, {py:.0f}),"
+                  f" ring 10 to 20 um around it {1e3 * surround:.2f} mV")
 
     if failures:
         print(f"ir_map: FAIL, no map of {' '.join(failures)}")

@@ -1,22 +1,0 @@
-name,figure,value
-fqs,bench_cycles,17678
-fqs,bench_dequeue_pct,100
-fqs,bench_enqueue_pct,100
-fqs,bench_eviction_pct,100
-fqs,bench_restricted_eviction_pct,5.1
-fqs,bench_restricted_window_evictions,1000
-fqs,bench_virus_end_ns,16650
-fqs,bench_virus_start_ns,2178.04
-fqs,cell_area_um2,5555.4
-fqs,core_area_um2,36439.4
-fqs,die_area_um2,37285.8
-fqs,excepted_endpoints,9540
-fqs,exceptions,18
-fqs,hold_slack_ns,0.008002
-fqs,max_delays_ns,31.205
-fqs,period_ns,1.205
-fqs,power_mw,64.4098
-fqs,setup_slack_ns,0.040913
-fqs,synth_cells,33462
-fqs,timed_endpoints,57426
-fqs,wire_length_um,486052
