@@ -487,7 +487,8 @@ belong to the chip.
 An Update-DR that changes ``MBIST_CTRL`` from 0 to 1 starts one MBIST run,
 and one that writes 0 aborts a run in progress. A run is repeated by writing
 0 and then 1. A TAP reset clears the bit and so also aborts a run. ``done`` and ``fail`` hold the
-result of the last completed run until the next start. The run holds the core
+result of the last completed run until the next start or a core reset
+(``rst_n``), which clears both and aborts a run in progress. The run holds the core
 datapath in reset with its ports closed, because the test overwrites every
 macro. When the run ends or is aborted, the core leaves reset with an empty
 pool, and the ports open as after ``rst_n``.
