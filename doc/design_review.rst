@@ -69,7 +69,8 @@ plusargs in design.json.
      - The M8 and M9 mesh is sized from an early static IR run on the
        floorplan, widened toward the north and east edges, with the
        highest-current logic near bumps.
-     - early IR run on the floorplan; sign-off IR check on the virus
+     - early IR run on the floorplan; sign-off IR check on the virus, with
+       maps before and after the hot-spot work (runs/ir_hot_spots.rst)
    * - R6
      - Quantum 32 with 64-byte headers, or lengths of 65 to 127, leave the
        deficit negative after a visit, so a licensed grant finds nothing. A
@@ -116,7 +117,9 @@ plusargs in design.json.
      - low
      - The M6 straps over the pool cluster are bounded by that count, and
        their pitch is set from the congestion map.
-     - global-route congestion map of the first placement, in runs/
+     - global-route congestion map of the first placement, in runs/; the
+       straps added over the link memories take about 76 of 2,050 M7 tracks
+       and no M6 track over the cluster (runs/ir_hot_spots.rst)
    * - F1
      - One flow, bank 1 holds the first 200 headers and bank 0 the next 200.
        With an arrival and a grant every cycle, bank 0 fills and no victim

@@ -248,28 +248,30 @@ Power grid and IR drop
 ----------------------
 
 Signals use M1 to M7 and M8 and M9 carry only power. The grid has M1 and M2
-rails, M5 and M7 straps that are twice as dense over the pool cluster as
-outside it, M6 straps at a 5.4 um pitch, and an M8 and M9 mesh of 1.6 um
-straps at a 5.2 um pitch, the densest that the layer rules allow.
+rails, M5 straps at 2.16 um, M6 straps at 5.4 um, and an M8 and M9 mesh of
+1.6 um straps at 5.2 um, the densest that the layer rules allow. M7 straps
+lie at 10.8 um over the cluster and at 4.32 um over the two edge strips and
+over the span of the link memories.
 
 Supply enters from bumps at a 50 um pitch, the first 25 um in from the
 southwest corner, VDD and VSS alternating in a checkerboard (VDD where the
-column and row indices add to an even number). On a die 158 um wide and 236
-um tall the bumps fall in three columns and five rows, eight VDD and seven
-VSS. Each
-bump is modelled as feed points on the M9 straps under a 25 um footprint,
-written by scripts/power_sources.py into signoff/power_sources.toml.
+column and row indices add to an even number). On a die 153.5 um wide and
+229.2 um tall the bumps fall in three columns and five rows, eight VDD and
+seven VSS, and the top row lies partly off the die. Each bump is modelled
+as feed points on the M9 straps under a 25 um footprint, written by
+scripts/power_sources.py into signoff/power_sources.toml.
 
 The static IR limit is 3% at 1.25 times the virus power, which is 2.4% at
 the virus power itself. An early estimate on the first placement at 64 mW,
 with the current spread by cell activity, gave 1.09% on VDD and 1.46% on
 VSS, after a first mesh at a 10 um pitch had given 2.07% on VSS in the
-corner farthest from a VSS bump (runs/early_ir.rst). The mesh is therefore
-packed as tight as its rules allow. On the 53% outline the same estimate
-gives 1.12% and 1.57% (runs/outline_53.rst). The sign-off IR check on the
-virus run, with the SRAM draw of the requirements added, reads 2.15% on VDD
-and 2.29% on VSS (runs/signoff_full.rst). Both worst points lie in the west
-strip beside the enqueue register, which is where the hot-spot work starts.
+corner farthest from a VSS bump (runs/early_ir.rst), so the mesh is packed
+as tight as its rules allow. The sign-off IR check on the virus run, with
+the SRAM draw of the requirements added, found the worst drop in the edge
+strips beside the port registers, whose enqueue inputs carried chains of
+hold buffers. The straps over the strips and the link memories, the delay
+cells for hold repair and the spread clock buffers halved it
+(runs/ir_hot_spots.rst, maps in doc/ir).
 
 Test
 ----
@@ -294,6 +296,6 @@ RTL freeze
 The RTL is frozen at commit 1e26c69. Synthesis of it gives 33,474 cells
 (6,037 registers) and 17,299 um2 with the macros, and the floorplan counts
 4,365 um2 of standard cells by their LEF sizes. At 53% starting utilization
-and 3:2 this gives a core of 155.8 by 233.8 um and a die of 158.0 by 236.0
-um. A later RTL change needs a reason from a report, a review or a failing
-test, and is recorded in runs/.
+and 3:2 the netlist entering placement gives a core of 151.3 by 227.1 um and
+a die of 153.5 by 229.2 um. A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded in runs/.
