@@ -47,8 +47,14 @@ extract_parasitics -ext_model_file $rules -for_timing
 report_slack routed
 set setup_short [expr {[sta::worst_slack -max] < $env(ECO_SETUP_MARGIN)}]
 set hold_short [expr {[sta::worst_slack -min] < $env(ECO_HOLD_MARGIN)}]
+# Slew is judged with scan_en and test_mode free, as sign-off does in shift mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set slew_misses [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set slew_short [expr {$slew_misses > 0}]
+puts "eco routed: $slew_misses pins over their slew limit with the test inputs free"
 
-if {!$setup_short && !$hold_short} {
+if {!$setup_short && !$hold_short && !$slew_short} {
     puts "eco: no end misses its margin, the layout stays as routed"
 } else {
     set before [net_marks $block]
@@ -63,6 +69,11 @@ if {!$setup_short && !$hold_short} {
     }
 
     global_route -start_incremental
+    if {$slew_short} {
+        unset_case_analysis [get_ports {scan_en test_mode}]
+        repair_design -slew_margin $env(ECO_SLEW_MARGIN)
+        set_case_analysis 0 [get_ports {scan_en test_mode}]
+    }
     if {$setup_short} {
         repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN) -skip_pin_swap
     }
@@ -93,6 +104,13 @@ if {!$setup_short && !$hold_short} {
 
     extract_parasitics -ext_model_file $rules -for_timing
     report_slack repaired
+}
+
+unset_case_analysis [get_ports {scan_en test_mode}]
+set slew_misses [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {$slew_misses} {
+    error "$slew_misses pins are over their slew limit with the test inputs free"
 }
 
 report_design_area

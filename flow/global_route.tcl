@@ -27,6 +27,12 @@ report_tns
 # repair on routed estimates
 global_route -start_incremental
 repair_design
+# The functional constraints hold scan_en and test_mode constant, so the trees
+# of these nets carry no slew there, while sign-off judges slew in every mode.
+# They are repaired with the case analysis lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $env(GRT_SLEW_MARGIN)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $env(GRT_SETUP_MARGIN)
 # Hold repair may use the delay cells, which are barred as general buffers.
 unset_dont_use [get_lib_cells $env(HOLD_CELLS)]
