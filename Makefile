@@ -238,7 +238,8 @@ scan-flush: place
 
 # whole sign-off run, then the project's own checks
 SIGNOFF_LOG ?= build/signoff.log
-# --record writes the run's figures to runs/signoff.csv, --release applies the release bars
+# --record writes the run's figures to runs/signoff.csv. --release applies the
+# release bars and compares with the recorded figures, so it needs a run of its own.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT ?= build/signoff/fqs
 IR_MAPS ?= build/ir_maps/{rail}.png

@@ -1,5 +1,8 @@
 include = ["signoff/fqs.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# The timing audit of one mode at the slow corner runs about an hour on one
+# thread and ran past the default time-out once.
+patience = 3
 
 [vars]
 flow = "build/flow"

@@ -1,0 +1,18 @@
+name,figure,value
+fqs,bench_cycles,17678
+fqs,bench_dequeue_pct,100
+fqs,bench_enqueue_pct,100
+fqs,bench_eviction_pct,100
+fqs,bench_restricted_eviction_pct,5.1
+fqs,bench_restricted_window_evictions,1000
+fqs,bench_virus_end_ns,16650
+fqs,bench_virus_start_ns,2178.04
+fqs,cell_area_um2,5477.17
+fqs,core_area_um2,34357.5
+fqs,die_area_um2,35179.5
+fqs,hold_slack_ns,0.000913
+fqs,period_ns,1.205
+fqs,power_mw,63.4503
+fqs,setup_slack_ns,0.057355
+fqs,synth_cells,33462
+fqs,wire_length_um,517417
