@@ -1,9 +1,15 @@
-run,stage_reached,timing_from,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_markers,design_area_um2,record
-first-placement-64,detail_place,placement estimate with ideal clocks,46.9,0.0,15.5,,,22404,early_ir.rst
-cts-leaf,cts,placement estimate after the tree,3.2,0.0,10.0,,,18923,macro_clock.rst
-macro-bufx4,views,routed extraction,37.2,0.0,10.1,0,5,19043,macro_clock.rst
-macro-bufx8,views,routed extraction,56.0,0.0,9.9,0,5,19007,macro_clock.rst
-bank-gap,views,routed extraction,56.0,0.0,10.9,0,0,19052,bank_abutment.rst
-port-buffers,views,routed extraction,42.5,0.0,8.8,0,5,19019,port_buffers.rst
-outline-53,views,routed extraction,51.1,0.0,6.9,0,0,19002,outline_53.rst
-signoff-full,views,sign-off extraction,40.9,0.0,8.0,0,0,18757,signoff_full.rst
+run,stage_reached,timing_from,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_markers,drc_violations,design_area_um2,record
+first-placement-64,detail_place,placement estimate with ideal clocks,46.9,0.0,15.5,,,,22404,early_ir.rst
+cts-leaf,cts,placement estimate after the tree,3.2,0.0,10.0,,,,18923,macro_clock.rst
+macro-bufx4,views,routed extraction,37.2,0.0,10.1,0,5,,19043,macro_clock.rst
+macro-bufx8,views,routed extraction,56.0,0.0,9.9,0,5,,19007,macro_clock.rst
+bank-gap,views,routed extraction,56.0,0.0,10.9,0,0,,19052,bank_abutment.rst
+port-buffers,views,routed extraction,42.5,0.0,8.8,0,5,,19019,port_buffers.rst
+outline-53,views,routed extraction,51.1,0.0,6.9,0,0,,19002,outline_53.rst
+signoff-full,views,sign-off extraction,40.9,0.0,8.0,0,0,0,18757,signoff_full.rst
+start-53,views,routed extraction,40.7,0.0,8.3,0,0,,18970,starting_outline.rst
+ir-straps,views,routed extraction,33.2,0.0,8.0,0,0,,18948,ir_hot_spots.rst
+ir-hold-cells,views,routed extraction,42.9,0.0,10.1,0,0,,18868,ir_hot_spots.rst
+ir-link,views,routed extraction,54.0,0.0,6.9,0,0,,18900,ir_hot_spots.rst
+signoff-clean-1,views,sign-off extraction,74.7,0.0,2.4,0,0,0,18685,signoff_final.rst
+signoff-clean-2,views,sign-off extraction,57.4,0.0,0.9,0,0,0,18679,signoff_final.rst

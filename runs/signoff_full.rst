@@ -4,8 +4,9 @@ Whole sign-off run on the frozen RTL
 Run signoff-full is ``signoff run signoff/fqs.toml --record`` on the layout
 that ``make views`` built from commit 2c490d7 (RTL frozen at 1e26c69, 53%
 outline, bank gap, registered memory-test flag). It took 78 minutes, most
-of it in the timing audits of the four modes, and its figures are in
-runs/signoff.csv. The verdict::
+of it in the timing audits of the four modes. Its figures were recorded
+in runs/signoff.csv until the run of the 53% starting outline replaced them
+(runs/signoff_final.rst). The verdict::
 
    PASS  crossings    15 of 15 items passed, 314 s
    PASS  gatesim      24 of 24 items passed, 952 s
