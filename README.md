@@ -9,11 +9,12 @@ the pool reaches its threshold, each arrival evicts the oldest subqueue head
 and reports it on a telemetry port. The block runs at 830 MHz (1.205 ns) on
 ASAP7, is hardened flat with twelve SRAM macros, and has an APB register
 port, an IEEE 1149.1 TAP and a memory BIST. The ports and registers are
-specified in doc/interface.rst, and the implementation in doc/plan.rst.
+specified in doc/interface.rst, the implementation in doc/plan.rst, and what
+the chip needs to integrate it in doc/integration.rst.
 
 ![placed layout](doc/layout.png)
 
-The picture shows the placed block (158.0 by 236.0 um): the ten pool macros
+The picture shows the placed block (153.5 by 229.2 um): the ten pool macros
 in five columns at the top, with the header columns in face-to-face pairs
 around their pin channels, the two link-memory copies in the control area
 below, enqueue pins on the west edge, dequeue pins on the east edge, and the
@@ -21,16 +22,27 @@ rest on the south edge.
 
 ## Status
 
-The whole sign-off run on commit 2c490d7 gave **SIGNOFF PASS** in every
-mode and corner, and the project's own checks pass on the same layout. The
-block is still **not declared signed off**, because `make signoff` has not
-yet been run end to end from a clean checkout, and the IR hot-spot work (with
-maps after it) is open. Both are listed in signoff/pending.
+The block is **not yet declared signed off**. `make signoff
+SIGNOFF_FLAGS=--release`, run end to end in a fresh clone of commit
+f4c5139 with an empty build folder (run signoff-final,
+runs/signoff_final.rst), passed 29 of the 30 checks that apply, in every
+mode at SS and FF, and the project's own checks passed on the same layout.
+The one failure is the record check. The record in runs/signoff.csv comes
+from the clean run before it (run signoff-clean-2), whose timing audit of
+func at SS ran past its time-out, so it lacks the four figures of that
+audit (timed endpoints, exceptions, excepted endpoints and the largest
+maximum delay). The 18 figures it holds all agree with run signoff-final.
+The verdict was therefore SIGNOFF FAIL, the item is open in
+signoff/pending, and release 1.0 waits for a run that records those
+figures and a release run after it.
 
-Figures come from commit 2c490d7 and the runs named in each row:
-"sign-off" is `signoff run signoff/fqs.toml --record` on that commit
-(runs/signoff.csv), "bench" its workload run, and "own" the project's own
-checks of `make signoff`.
+Figures come from commit f4c5139 and the runs named in each row. Run
+"sign-off" is run signoff-final, `make signoff SIGNOFF_FLAGS=--release` in
+a fresh clone of that commit with an empty build folder
+(runs/signoff_final.rst), which gave SIGNOFF FAIL on the record check alone;
+"bench" is its workload run, "gate level" its
+runs of the bench on the final netlist, and "own" the project's own checks
+of the same `make signoff`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,34 +51,52 @@ checks of `make signoff`.
 | Evictions per arrival, pool full | 100% | 100% | bench, window without grants |
 | Dropped arrivals (full write bank), share of evictions | as low as the reserve allows | 5.1% at the default threshold of 448 | bench, window with grants in two cycles of three |
 | Grant to header | at most 5 cycles | 4 cycles, checked on every header | every bench run |
-| Setup, every mode, SS | slack >= 0 | +40.9 ps (func, capture, mbist at SS) | sign-off |
-| Hold, every mode, SS and FF | slack >= 0 | +8.0 ps (every mode at FF) | sign-off |
-| Static IR drop at virus power | 2.4% per rail | VDD 2.15%, VSS 2.29% | sign-off (maps in doc/ir/) |
-| Power at the virus | | 64.4 mW, 42.0 mW of it in the memories | sign-off |
-| SLVT share | at most 25% of cells | 4.6% (1,887 of 40,853) | own |
+| Setup, every mode, SS | slack >= 0 | +57.4 ps (func, capture and mbist at SS), shift +3161.1 ps | sign-off |
+| Hold, every mode, SS and FF | slack >= 0 | +0.9 ps (every mode at FF), +17.4 ps at SS | sign-off |
+| Static IR drop at virus power | 2.4% per rail | VDD 0.67% (4.71 mV), VSS 0.80% (5.57 mV); 1.71% and 1.77% before the hot-spot work (run ir-start-53) | sign-off (maps and table in doc/ir/) |
+| Static IR drop at 1.25 times virus power | 3% per rail | VDD 0.84%, VSS 0.99% | sign-off, scaled |
+| Power at the virus | | 63.5 mW, 42.1 mW of it in the memories | sign-off |
+| Memory BIST through the TAP, final netlist | passes, and fails on a faulty memory | passes (final/test=mbist); the fault run fails as expected on each of six memories faulted in turn, then passes clean (final/test=mbist,mbist_fault=...); both from three random starts and all ones | gate level |
+| SLVT share | at most 25% of cells | 3.0% (1,246 of 41,217) | own |
 | Scan chains | at most 32, none over 400 flops | 32, longest 190 | own |
 | Scan shift through every chain | passes | passes (32 chains, final netlist) | own |
 | No unknown control output after reset | none | none (3 seeds, four-state) | own |
-| Starting utilization, 3:2 outline | 53% | 53.0% planned, 50.9% placed | flow/floorplan.tcl, check_floorplan |
-| Instances | about 50,000 | 48,337 without fill (40,853 cells, 7,472 taps, 12 macros) | final layout |
+| Starting utilization, 3:2 outline | 53% | 53.0% planned; 54.0% at global placement with the port buffers; 55.0% final | flow/floorplan.tcl, sign-off |
+| Die area | 34,700 to 35,300 um2 | 35,179 um2 (153.5 by 229.2 um) | sign-off |
+| Instances | about 50,000 | 48,573 without fill (41,217 cells, 7,344 taps, 12 macros) | final layout |
+| Router and DRC violations | none | 0 router, 0 DRC | sign-off |
 | Coverage | 90% lines and branches | 99.1% lines, 99.5% branches | sign-off |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control | sign-off |
 
-Open items, each with its figure and cause, are listed in signoff/pending.
-The hot-spot work on the IR maps (straps, vias and clock-buffer spreading,
-with maps before and after) has only its "before" maps so far. Known
-weaknesses: the memories have typical views only, so paths through them,
-power and IR drop are estimates; one mutant survives (a clock-gate enable of
-an age-matrix row stuck on, which no port can show); the memory-test fault
-run makes every macro model faulty at once, so a lost fail flag of a single
-memory is not caught. The run record is runs/signoff_full.rst.
+The open item in signoff/pending is the incomplete record. The run record is
+runs/signoff_final.rst, with the five worst setup and hold paths, and the
+hot-spot work is in runs/ir_hot_spots.rst and doc/ir.
+
+Known weaknesses and estimates: the memories have typical views only, so
+paths through them, their power and their share of the IR drop are
+estimates. One mutant survives (a clock-gate enable of an age-matrix row
+stuck on, which no port can show). The memory-test fault run covers six of
+the twelve memories (a header and the descriptor memory of each bank and
+both link copies), so a lost fail flag of the other six headers would not
+be caught. RTL simulation cannot show a mix of configuration bits under an
+APB reset, only the value the core ends on. The remaining local IR peaks lie
+at the link memories and at the top of the first pin channel, whose VSS
+bump lies partly off the die (runs/ir_hot_spots.rst). Hold at FF is met by
+0.9 ps only, on paths from the scan and enqueue inputs into the enqueue
+register, where the flow's own extraction read 8.7 ps
+(runs/signoff_final.rst).
 
 The RTL is frozen at commit 1e26c69. Synthesis of it gives 33,474 cells
 (6,037 registers) and 17,299 um2 with the macros, of which the floorplan
-counts 4,365 um2 of standard cells by their LEF sizes. At 53% utilization
-and 3:2 that gives a core of 155.8 by 233.8 um and a die of 158.0 by 236.0
-um. Later RTL changes need a reason from a report, a review or a failing
-test.
+counts 4,365 um2 of standard cells by their LEF sizes. The netlist entering
+placement (with scan flops, taps and macros) at 53% and 3:2 gives a core of
+151.3 by 227.1 um and a die of 153.5 by 229.2 um. Later RTL changes need a
+reason from a report, a review or a failing test. The specification was
+changed during the work, each time with its reason in doc/design_review.rst:
+the memory test starts on a 0-to-1 change of its control bit and a core
+reset clears its result, the first APB access after `presetn` may wait up
+to two cycles, picked headers are never evicted, and a full write bank
+drops the arrival.
 
 ## Repository
 
@@ -77,6 +107,7 @@ test.
 | tb/ | self-checking testbench, four-state and scan benches, macro and clock-gate models |
 | constraints/ | one SDC per mode (func, shift, capture, mbist) over a shared file |
 | flow/ | one layout script per stage |
+| views/ | the LEF and the slow and fast Liberty of the final layout, written by `make views` |
 | tools/ | everything that names a particular tool: see tools/README.rst |
 | scripts/ | stage runner, floorplan, SLVT, scan and IR-map checks, bump feed points, CI steps |
 | signoff/ | sign-off configuration, the specification's limits, open items |
@@ -101,24 +132,29 @@ build/ should be a link to a folder outside the checkout (for example under
 
 | Command | What it does |
 |---|---|
-| `make views` | synthesis to GDS, LEF, Liberty (slow and fast), netlist, SPEF and SDC under build/flow/views |
-| `make signoff` | everything above, the whole sign-off run, then the project's own checks |
+| `make views` | synthesis to GDS, LEF, Liberty (slow and fast), netlist, SPEF of each corner and SDC of each mode under build/flow/views |
+| `make signoff` | everything above, the whole sign-off run, then the project's own checks; `SIGNOFF_FLAGS=--record` records the run's figures, and `SIGNOFF_FLAGS=--release`, in a later run, applies the release bars against them |
 | `make ci` | the landing checks below |
 
-Each stage reruns only when the content of its inputs changes.
+Each stage reruns only when the content of its inputs changes. The flow
+runs at a fixed thread count (`THREADS`, 8 by default), at which a run
+repeats exactly: the clean run above rebuilt the same final layout, byte
+for byte, as the run that wrote views/.
 
 ## Tests
 
-`make ci` is the test command. It prints one line per step and closes with
-a count of passed and failed steps:
+`make ci` is the test command, and continuous integration runs it from an
+empty build folder. It prints one line per step and closes with a count of
+passed and failed steps:
 
 1. `signoff run signoff/fqs.toml --only lock,design,bench,coverage,mutants`;
 2. the flow through global placement (`make ci-flow`), which fails on an
    unconstrained endpoint, a constraint that matches nothing, an illegal
    macro or an unconnected supply, and holds the placed design to the
-   floorplan and scan targets;
+   outline, utilization, region densities and scan targets;
 3. the equivalence check of that netlist against the RTL (`make lec`);
 4. `signoff run signoff/fqs.toml --early` on the placed layout;
 5. the four-state check of the control outputs (`make xcheck`);
 6. the project's own checks, each on a bad input under tests/cases/, where
-   each must fail.
+   each must fail, and the memory-test fault run on a copy whose link
+   memory has lost its fail flag.
