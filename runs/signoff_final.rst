@@ -55,10 +55,12 @@ so it holds 18 figures and not the four of the audit::
 
 The 18 figures it holds agree with this run. The four audits at SS took 61
 to 65 minutes this time, with four running at once, inside the three hours
-that ``patience = 3`` gives. The block is therefore not yet signed off:
-what remains is a run that records the audit's figures (``--only
-clocks,sdc,constrained,exceptions --record`` renews just those) and a
-release run after it.
+that ``patience = 3`` gives. Run signoff-record-audit, ``signoff run signoff/fqs.toml --only
+clocks,sdc,constrained,exceptions --record`` in the same clone on the same
+layout, then wrote the four figures (timed_endpoints 57,426, exceptions 18,
+excepted_endpoints 9,540, max_delays_ns 31.205), and its four checks
+passed. A release run on the whole record is still to be made, so the block
+is not yet signed off.
 
 The run rebuilt the committed LEF and Liberty views byte for byte
 (``rebuilt``), and its final DEF equals that of the two clean runs before

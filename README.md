@@ -22,19 +22,19 @@ rest on the south edge.
 
 ## Status
 
-The block is **not yet declared signed off**. `make signoff
-SIGNOFF_FLAGS=--release`, run end to end in a fresh clone of commit
-f4c5139 with an empty build folder (run signoff-final,
-runs/signoff_final.rst), passed 29 of the 30 checks that apply, in every
-mode at SS and FF, and the project's own checks passed on the same layout.
-The one failure is the record check. The record in runs/signoff.csv comes
-from the clean run before it (run signoff-clean-2), whose timing audit of
-func at SS ran past its time-out, so it lacks the four figures of that
-audit (timed endpoints, exceptions, excepted endpoints and the largest
-maximum delay). The 18 figures it holds all agree with run signoff-final.
-The verdict was therefore SIGNOFF FAIL, the item is open in
-signoff/pending, and release 1.0 waits for a run that records those
-figures and a release run after it.
+The block is **not yet declared signed off**, because no whole run has yet
+given SIGNOFF PASS. `make signoff SIGNOFF_FLAGS=--release`, run end to end
+in a fresh clone of commit f4c5139 with an empty build folder (run
+signoff-final, runs/signoff_final.rst), passed 29 of the 30 checks that
+apply, in every mode at SS and FF, and the project's own checks passed on
+the same layout. It failed the record check alone: the record in
+runs/signoff.csv, written by the clean run before it (run
+signoff-clean-2), lacked the four figures of that run's timed-out audit,
+and the 18 it held agreed. Run signoff-record-audit (`signoff run
+signoff/fqs.toml --only clocks,sdc,constrained,exceptions --record` on the
+same layout) has since written those four figures, so the record is whole
+and nothing is open in signoff/pending. Release 1.0 waits for a release
+run on this record.
 
 Figures come from commit f4c5139 and the runs named in each row. Run
 "sign-off" is run signoff-final, `make signoff SIGNOFF_FLAGS=--release` in
@@ -68,9 +68,9 @@ of the same `make signoff`.
 | Coverage | 90% lines and branches | 99.1% lines, 99.5% branches | sign-off |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control | sign-off |
 
-The open item in signoff/pending is the incomplete record. The run record is
-runs/signoff_final.rst, with the five worst setup and hold paths, and the
-hot-spot work is in runs/ir_hot_spots.rst and doc/ir.
+Nothing is open in signoff/pending. The run record is runs/signoff_final.rst,
+with the five worst setup and hold paths, and the hot-spot work is in
+runs/ir_hot_spots.rst and doc/ir.
 
 Known weaknesses and estimates: the memories have typical views only, so
 paths through them, their power and their share of the IR drop are
