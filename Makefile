@@ -161,7 +161,11 @@ detail-route: global-route
 		--outputs $(FLOW_DIR)/detail_route.odb --env $(GRT_ENV) -- $(PNR) flow/detail_route.tcl
 
 export ECO_SETUP_MARGIN := 5
-export ECO_HOLD_MARGIN := 5
+# The flow reads hold at the ports about 8 ps above sign-off. With both corners
+# loaded, the port budgets count from one register for both, whose fast-corner
+# latency is 5.5 ps later than that of the register sign-off picks at FF alone.
+# The margin aims at 5 ps or more at sign-off, which the chip's flat timing may take.
+export ECO_HOLD_MARGIN := 13
 export ECO_SLEW_MARGIN := 5
 ECO_ENV := $(STAGE_ENV) FAST_LIBS HOLD_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN
 
