@@ -14,3 +14,4 @@ ir-link,views,routed extraction,54.0,0.0,6.9,0,0,,18900,ir_hot_spots.rst
 signoff-clean-1,views,sign-off extraction,74.7,0.0,2.4,0,0,0,18685,signoff_final.rst
 signoff-clean-2,views,sign-off extraction,57.4,0.0,0.9,0,0,0,18679,signoff_final.rst
 signoff-final,views,sign-off extraction,57.4,0.0,0.9,0,0,0,18679,signoff_final.rst
+release-1.0,views,sign-off extraction,57.4,0.0,0.9,0,0,0,18679,signoff_final.rst

@@ -22,27 +22,18 @@ rest on the south edge.
 
 ## Status
 
-The block is **not yet declared signed off**, because no whole run has yet
-given SIGNOFF PASS. `make signoff SIGNOFF_FLAGS=--release`, run end to end
-in a fresh clone of commit f4c5139 with an empty build folder (run
-signoff-final, runs/signoff_final.rst), passed 29 of the 30 checks that
-apply, in every mode at SS and FF, and the project's own checks passed on
-the same layout. It failed the record check alone: the record in
-runs/signoff.csv, written by the clean run before it (run
-signoff-clean-2), lacked the four figures of that run's timed-out audit,
-and the 18 it held agreed. Run signoff-record-audit (`signoff run
-signoff/fqs.toml --only clocks,sdc,constrained,exceptions --record` on the
-same layout) has since written those four figures, so the record is whole
-and nothing is open in signoff/pending. Release 1.0 waits for a release
-run on this record.
+The block is **signed off** and released as 1.0 (tag `v1.0`, release note
+doc/release_1.0.rst). `make signoff SIGNOFF_FLAGS=--release`, run end to
+end in a fresh clone of commit 13e3607 with an empty build folder (run
+release-1.0, runs/signoff_final.rst), gave SIGNOFF PASS under the release
+bars with nothing pending: 30 checks passed in every mode at SS and FF,
+among them the comparison with the record in runs/signoff.csv, and the
+project's own checks passed on the same layout.
 
-Figures come from commit f4c5139 and the runs named in each row. Run
-"sign-off" is run signoff-final, `make signoff SIGNOFF_FLAGS=--release` in
-a fresh clone of that commit with an empty build folder
-(runs/signoff_final.rst), which gave SIGNOFF FAIL on the record check alone;
-"bench" is its workload run, "gate level" its
-runs of the bench on the final netlist, and "own" the project's own checks
-of the same `make signoff`.
+Figures come from commit 13e3607 and the runs named in each row. Run
+"sign-off" is run release-1.0; "bench" is its workload run, "gate level"
+its runs of the bench on the final netlist, and "own" the project's own
+checks of the same `make signoff`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -111,7 +102,7 @@ drops the arrival.
 | tools/ | everything that names a particular tool: see tools/README.rst |
 | scripts/ | stage runner, floorplan, SLVT, scan and IR-map checks, bump feed points, CI steps |
 | signoff/ | sign-off configuration, the specification's limits, open items |
-| doc/ | specification, plan, design review, integration notes, IR maps |
+| doc/ | specification, plan, design review, integration notes, IR maps, release note |
 | runs/ | table and records of the runs that decided something |
 | tests/cases/ | test inputs written by the project, each seen failing a check |
 
