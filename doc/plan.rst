@@ -140,6 +140,12 @@ The modes are ``func``, ``shift`` (``test_mode`` and ``scan_en`` at 1),
 its own SDC under constraints/. Crossings between the clocks keep a bound of
 set_max_delay with -ignore_clock_latency and no hold check.
 
+The flow's ECO stage repairs setup below 5 ps and hold below 13 ps, timed
+on its own extraction with both corners loaded. The hold margin is the 8 ps
+by which the flow's hold reading at the ports exceeded the sign-off's on the
+release 1.0 layout, plus 5 ps for the chip's flat timing, which can read
+hold a few picoseconds worse than the block alone (runs/hold_margin.rst).
+
 Each reset port asserts asynchronously and is released by a reset
 synchronizer in its own domain. Every other flop has a synchronous reset,
 because no ASAP7 scan flop has an asynchronous one, except the TAP flops,
