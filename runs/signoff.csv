@@ -7,16 +7,16 @@ fqs,bench_restricted_eviction_pct,5.1
 fqs,bench_restricted_window_evictions,1000
 fqs,bench_virus_end_ns,16650
 fqs,bench_virus_start_ns,2178.04
-fqs,cell_area_um2,5477.17
+fqs,cell_area_um2,5564.54
 fqs,core_area_um2,34357.5
 fqs,die_area_um2,35179.5
 fqs,excepted_endpoints,9540
 fqs,exceptions,18
-fqs,hold_slack_ns,0.000913
+fqs,hold_slack_ns,0.013072
 fqs,max_delays_ns,31.205
 fqs,period_ns,1.205
-fqs,power_mw,63.4503
-fqs,setup_slack_ns,0.057355
+fqs,power_mw,63.6538
+fqs,setup_slack_ns,0.055373
 fqs,synth_cells,33462
 fqs,timed_endpoints,57426
-fqs,wire_length_um,517417
+fqs,wire_length_um,518769
