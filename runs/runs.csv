@@ -16,3 +16,5 @@ signoff-clean-2,views,sign-off extraction,57.4,0.0,0.9,0,0,0,18679,signoff_final
 signoff-final,views,sign-off extraction,57.4,0.0,0.9,0,0,0,18679,signoff_final.rst
 release-1.0,views,sign-off extraction,57.4,0.0,0.9,0,0,0,18679,signoff_final.rst
 hold-margin,views,sign-off extraction,55.4,0.0,13.1,0,0,0,,hold_margin.rst
+record-1.1,views,sign-off extraction,55.4,0.0,13.1,0,0,0,18767,signoff_1.1.rst
+release-1.1,views,sign-off extraction,55.4,0.0,13.1,0,0,0,18767,signoff_1.1.rst

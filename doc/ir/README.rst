@@ -6,8 +6,12 @@ voltage files of the sign-off IR check, drawn by scripts/ir_map.py on one
 colour scale (0 to 13 mV) with the worst pin of each 2 um bin. The
 "before" maps are run ir-start-53, the sign-off IR check on the first
 closed layout of the 53% outline. The "after" maps are the IR check of run
-signoff-final, the whole sign-off run of the released layout. The changes
-between them and the attempts that led to them are in runs/ir_hot_spots.rst.
+signoff-final, the whole sign-off run of the release 1.0 layout. The
+changes between them and the attempts that led to them are in
+runs/ir_hot_spots.rst. Release 1.1 adds 1,498 delay cells for hold, and its
+IR check (run release-1.1) reads 4.72 mV on VDD and 5.58 mV on VSS. Its
+maps, drawn by the same script in that run, are not kept here; the peaks it
+lists are compared with release 1.0's in runs/signoff_1.1.rst.
 
 The limit is 3% of 0.7 V at 1.25 times the virus power, which is 2.4% at
 the virus power. Static drop scales with current, so the figures at 1.25

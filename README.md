@@ -22,16 +22,19 @@ rest on the south edge.
 
 ## Status
 
-The block is **signed off** and released as 1.0 (tag `v1.0`, release note
-doc/release_1.0.rst). `make signoff SIGNOFF_FLAGS=--release`, run end to
-end in a fresh clone of commit 13e3607 with an empty build folder (run
-release-1.0, runs/signoff_final.rst), gave SIGNOFF PASS under the release
+The block is **signed off** and released as 1.1 (tag `v1.1`, release note
+doc/release_1.1.rst). `make signoff SIGNOFF_FLAGS=--release`, run end to
+end in a fresh clone of commit 24a9a97 with an empty build folder (run
+release-1.1, runs/signoff_1.1.rst), gave SIGNOFF PASS under the release
 bars with nothing pending: 30 checks passed in every mode at SS and FF,
-among them the comparison with the record in runs/signoff.csv, and the
-project's own checks passed on the same layout.
+among them the comparison with the record in runs/signoff.csv, which run
+record-1.1 wrote on the same layout, and the project's own checks passed.
+Release 1.1 differs from release 1.0 (tag `v1.0`, doc/release_1.0.rst) by
+a larger hold margin in the ECO stage, which raised hold at FF from +0.9 ps
+to +13.1 ps (runs/hold_margin.rst).
 
-Figures come from commit 13e3607 and the runs named in each row. Run
-"sign-off" is run release-1.0; "bench" is its workload run, "gate level"
+Figures come from commit 24a9a97 and the runs named in each row. Run
+"sign-off" is run release-1.1; "bench" is its workload run, "gate level"
 its runs of the bench on the final netlist, and "own" the project's own
 checks of the same `make signoff`.
 
@@ -42,24 +45,24 @@ checks of the same `make signoff`.
 | Evictions per arrival, pool full | 100% | 100% | bench, window without grants |
 | Dropped arrivals (full write bank), share of evictions | as low as the reserve allows | 5.1% at the default threshold of 448 | bench, window with grants in two cycles of three |
 | Grant to header | at most 5 cycles | 4 cycles, checked on every header | every bench run |
-| Setup, every mode, SS | slack >= 0 | +57.4 ps (func, capture and mbist at SS), shift +3161.1 ps | sign-off |
-| Hold, every mode, SS and FF | slack >= 0 | +0.9 ps (every mode at FF), +17.4 ps at SS | sign-off |
-| Static IR drop at virus power | 2.4% per rail | VDD 0.67% (4.71 mV), VSS 0.80% (5.57 mV); 1.71% and 1.77% before the hot-spot work (run ir-start-53) | sign-off (maps and table in doc/ir/) |
-| Static IR drop at 1.25 times virus power | 3% per rail | VDD 0.84%, VSS 0.99% | sign-off, scaled |
-| Power at the virus | | 63.5 mW, 42.1 mW of it in the memories | sign-off |
+| Setup, every mode, SS | slack >= 0 | +55.4 ps (func, capture and mbist at SS), shift +3133.6 ps | sign-off |
+| Hold, every mode, SS and FF | slack >= 0 | +13.1 ps (every mode at FF), +36.8 ps at SS | sign-off |
+| Static IR drop at virus power | 2.4% per rail | VDD 0.67% (4.72 mV), VSS 0.80% (5.58 mV); 1.71% and 1.77% before the hot-spot work (run ir-start-53) | sign-off (maps of the release 1.0 layout and table in doc/ir/) |
+| Static IR drop at 1.25 times virus power | 3% per rail | VDD 0.84%, VSS 1.00% | sign-off, scaled |
+| Power at the virus | | 63.7 mW, 42.1 mW of it in the memories | sign-off |
 | Memory BIST through the TAP, final netlist | passes, and fails on a faulty memory | passes (final/test=mbist); the fault run fails as expected on each of six memories faulted in turn, then passes clean (final/test=mbist,mbist_fault=...); both from three random starts and all ones | gate level |
-| SLVT share | at most 25% of cells | 3.0% (1,246 of 41,217) | own |
+| SLVT share | at most 25% of cells | 2.9% (1,246 of 42,715) | own |
 | Scan chains | at most 32, none over 400 flops | 32, longest 190 | own |
 | Scan shift through every chain | passes | passes (32 chains, final netlist) | own |
 | No unknown control output after reset | none | none (3 seeds, four-state) | own |
-| Starting utilization, 3:2 outline | 53% | 53.0% planned; 54.0% at global placement with the port buffers; 55.0% final | flow/floorplan.tcl, sign-off |
+| Starting utilization, 3:2 outline | 53% | 53.0% planned; 54.0% at global placement with the port buffers; 55.2% final | flow/floorplan.tcl, sign-off |
 | Die area | 34,700 to 35,300 um2 | 35,179 um2 (153.5 by 229.2 um) | sign-off |
-| Instances | about 50,000 | 48,573 without fill (41,217 cells, 7,344 taps, 12 macros) | final layout |
+| Instances | about 50,000 | 50,071 without fill (42,715 cells, 7,344 taps, 12 macros) | final layout |
 | Router and DRC violations | none | 0 router, 0 DRC | sign-off |
 | Coverage | 90% lines and branches | 99.1% lines, 99.5% branches | sign-off |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control | sign-off |
 
-Nothing is open in signoff/pending. The run record is runs/signoff_final.rst,
+Nothing is open in signoff/pending. The run record is runs/signoff_1.1.rst,
 with the five worst setup and hold paths, and the hot-spot work is in
 runs/ir_hot_spots.rst and doc/ir.
 
@@ -68,14 +71,15 @@ paths through them, their power and their share of the IR drop are
 estimates. One mutant survives (a clock-gate enable of an age-matrix row
 stuck on, which no port can show). The memory-test fault run covers six of
 the twelve memories (a header and the descriptor memory of each bank and
-both link copies), so a lost fail flag of the other six headers would not
-be caught. RTL simulation cannot show a mix of configuration bits under an
-APB reset, only the value the core ends on. The remaining local IR peaks lie
-at the link memories and at the top of the first pin channel, whose VSS
-bump lies partly off the die (runs/ir_hot_spots.rst). Hold at FF is met by
-0.9 ps only, on paths from the scan and enqueue inputs into the enqueue
-register, where the flow's own extraction read 8.7 ps
-(runs/signoff_final.rst).
+both link copies), so a lost fail flag of the other six headers would not be
+caught. RTL simulation cannot show a mix of configuration bits under an APB
+reset, only the value the core ends on. The remaining local IR peaks lie at
+the link memories and at the top of the first pin channel, whose VSS bump
+lies partly off the die (runs/ir_hot_spots.rst). The flow's own hold reading
+at the ports stays about 8 ps above the sign-off's, because its port budgets
+count from a register chosen for both corners at once; the ECO stage's
+margin of 13 ps covers the gap, and the flow does not time the ports as the
+sign-off does (runs/hold_margin.rst).
 
 The RTL is frozen at commit 1e26c69. Synthesis of it gives 33,474 cells
 (6,037 registers) and 17,299 um2 with the macros, of which the floorplan
@@ -102,7 +106,7 @@ drops the arrival.
 | tools/ | everything that names a particular tool: see tools/README.rst |
 | scripts/ | stage runner, floorplan, SLVT, scan and IR-map checks, bump feed points, CI steps |
 | signoff/ | sign-off configuration, the specification's limits, open items |
-| doc/ | specification, plan, design review, integration notes, IR maps, release note |
+| doc/ | specification, plan, design review, integration notes, IR maps, release notes |
 | runs/ | table and records of the runs that decided something |
 | tests/cases/ | test inputs written by the project, each seen failing a check |
 
