@@ -366,7 +366,8 @@ byte offsets. Registers not listed read 0 and complete with ``apb_pslverr``.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 core ready (ports open), bit 1 MBIST running
+     - bit 0 core ready (ports open), bit 1 MBIST running, bit 2 pool
+       evicting (from release 1.2)
    * - 0x010
      - ``ENQ_COUNT``
      - RO, core
@@ -421,6 +422,28 @@ The value is taken from a core cycle after the access phase begins and
 before ``apb_pready`` rises. While the core is in reset or MBIST runs, such a
 read completes at once with ``apb_pslverr`` and reads 0. ``ID``, ``QUANTUM``,
 ``THRESHOLD`` and ``STATUS`` complete without wait states.
+
+``STATUS`` bit 2 (``EVICTING``) exists from release 1.2 on, and reads 0 in
+earlier releases. It is 1 while the occupancy is at or above the threshold
+that the core uses, which is the condition under which an arrival evicts, and
+0 otherwise. It is 0 while ``rst_n`` holds the core in reset, while MBIST
+runs, and from a core reset until the core has taken its first
+configuration. The core registers the condition once per ``clk`` cycle, and
+the value is carried to ``pclk`` through a two-stage synchronizer, so a read
+of ``STATUS`` still completes without wait states but returns a value that
+is a little old. The bit returned equals the condition of some core step
+that ended between 3 ``pclk`` cycles plus 2 ``clk`` cycles and 2 ``pclk``
+cycles before the ``pclk`` edge that completes the read. The window allows
+for a first synchronizer stage that resolves to the old value. A condition
+that lasts less than a ``pclk`` cycle may never be seen.
+
+Because a ``THRESHOLD`` write on a running core completes only after the core
+has taken the value, a ``STATUS`` read that starts after the write completes
+returns the condition against the new threshold. An APB reset alone does not
+change the bit, which keeps following the core. The first ``STATUS`` read
+after ``presetn`` rises, after ``rst_n`` rises or after an MBIST run ends
+follows the same rule, so after a core reset or MBIST run it reads 0 until
+the pool fills again.
 
 Resets
 ------
