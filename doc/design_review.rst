@@ -174,3 +174,132 @@ plusargs in design.json.
      - The slot number, which is internal, is left out. Index, length, full
        wait time and the restricted flag take 31 bits.
      - every run compares ``tlm_data`` with the model
+
+Release 1.2 change
+------------------
+
+The change of release 1.2 (``STATUS`` bit 2, made as an ECO on release 1.1,
+see doc/eco.rst) was reviewed before its patch was written, against the
+requirements, the specification and the ECO's plan only. The review worked
+the cases of occupancy at the threshold, threshold writes, each reset and
+an MBIST run with the bit set, the first read after each reset, the
+crossing and the ECO procedure. Rows E1 to E9 are its faults, and the table
+after them lists the cases that held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Threshold 100, occupancy 100, bit 1. ``presetn`` alone returns
+       ``THRESHOLD`` to 448, which then reaches the core, so the bit falls to
+       0, while the text said an APB reset does not change the bit. No bound
+       was given for the reset value reaching the core.
+     - medium
+     - The text now says that an APB reset clears neither the bit nor its
+       synchronizer, and that the core takes the reset threshold at most 6
+       ``pclk`` cycles after ``presetn`` rises. The table's reset value is
+       that after ``rst_n``.
+     - ``test=resets`` (``presetn`` alone with the bit set)
+   * - E2
+     - The new registers and inner gates connect only to other new cells, so
+       "the centre of the cells it connects to" gives them no start
+       position.
+     - medium
+     - Start positions are found in repeated passes from placed neighbours,
+       and the stage stops on a cell that has none. It prints the largest
+       legalization move.
+     - ECO stage log (runs/eco_1.2.rst)
+   * - E3
+     - The new registers join clock leaf nets, whose wires are routed again,
+       so the release's sinks on them get new arrivals while the frozen
+       table keeps the clock tree.
+     - medium
+     - Only the added sinks change the tree. The frozen check lists the
+       three registers as exceptions, and the ECO stage reports the largest
+       change of clock arrival at the release's sinks on each joined leaf.
+     - sign-off ``frozen`` (clock_tree), ECO stage log
+   * - E4
+     - ``rst_n`` falls 5 ns before the setup edge of a read, which returns 1
+       by the window rule and 0 by "0 while ``rst_n`` holds the core in
+       reset". In a long reset no step lies in the window.
+     - low
+     - The condition is defined in every ``clk`` cycle, 0 in reset and
+       during MBIST, and the window is stated in time. "Until the pool fills
+       again" became "until the occupancy reaches the threshold again".
+     - ``test=resets``, ``test=mbist`` (reads across the reset edge)
+   * - E5
+     - At an MBIST start, bit 1 can read 1 while bit 2 still reads 1,
+       because the bits have separate synchronizers.
+     - low
+     - The specification states that the bits are synchronized separately
+       and may combine old and new values for about 3 ``pclk`` cycles.
+     - the bench checks each bit against its own window
+   * - E6
+     - With a crossing delay of 1.5 ns a read shows a step 32.6 ns old,
+       outside the window, and the plan's derivation left that delay
+       unbounded.
+     - low
+     - Every crossing already carries a maximum delay of one ``clk`` period
+       without clock latency, which sign-off times. The plan now derives the
+       window with that delay and the clock latencies at both flops.
+     - sign-off ``slack`` (the path delay group), ECO stage log
+   * - E7
+     - A single synchronizer stage shows steps 20 ns old, inside the window
+       up to 2 ``pclk`` cycles, so the bench would pass it.
+     - low
+     - The newer end of the window is 3 ``pclk`` cycles less 1 ``clk``
+       cycle.
+     - bench window check; sign-off ``crossings``
+   * - E8
+     - The plan counted 64 cells without scan, but only the cells in front
+       of the unscanned flops are untested. The second stage feeds an
+       unknown value into ``u_apb.prdata_reg[2]`` in capture.
+     - low
+     - The plan counts 33 cells without scan test and names the second
+       stage as an unknown source in capture.
+     - doc/eco.rst (Layout)
+   * - E9
+     - The patched RTL and bench ran only in ``make signoff``, so a patch
+       that fails to apply could land.
+     - low
+     - CI runs the ECO configuration's lock, design and bench checks on the
+       patched copy.
+     - CI
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Case that held
+     - Outcome
+     - Covered by
+   * - occupancy at the threshold minus one, at it, and at 512 with
+       threshold 512
+     - 0, 1 and 1, as for the eviction
+     - ``test=apb``, ``test=directed``
+   * - ``THRESHOLD`` raised above the occupancy while the bit is 1, or
+       lowered under it while 0
+     - a read that starts after the write completes shows the new
+       condition
+     - ``test=apb``
+   * - ``THRESHOLD`` write refused, or made during a core reset or MBIST
+     - the bit is unchanged, or 0
+     - ``test=apb``, ``test=resets``
+   * - first read after ``rst_n``, after an MBIST run, after ``trst_n``
+     - 0 until the occupancy reaches the threshold
+     - ``test=resets``, ``test=mbist``
+   * - power-on with an unknown core threshold
+     - ``cfg_loaded`` holds the register at 0
+     - four-state check
+   * - the crossing's structure
+     - a register drives the first stage alone, which drives the second
+     - sign-off ``crossings``
+   * - scan chains
+     - unchanged, the new flops are off them
+     - scan flush on the ECO netlist

@@ -29,13 +29,21 @@ in its setup cycle and completes without wait states.
 The age of the value read follows from the pipeline. With the read
 completing at ``pclk`` edge E, the read data register is loaded at E-1 from
 the second stage, which was loaded at E-2 from the first, which sampled the
-core register at E-3. The core register holds the condition of the step that
-ended at the last ``clk`` edge before E-3, or, if the first stage resolves
-to the old value, of the step before that. The value read is therefore the
-condition of a step that ended between 3 ``pclk`` cycles plus 2 ``clk``
-cycles and 3 ``pclk`` cycles before E. The specification states the looser
-upper end of 2 ``pclk`` cycles, which the bench can check without depending
-on how simulation orders coinciding edges.
+core register at E-3. The core register holds the condition of the step
+that ended at the last ``clk`` edge at least D before E-3, where D is the
+crossing delay: the register's clock-to-output and wire delay plus its
+``clk`` latency less the first stage's ``pclk`` latency. If the first stage
+resolves to the old value, it holds the condition of the step before. The
+value read is therefore between 3 ``pclk`` cycles plus D and 3 ``pclk``
+cycles plus 1 ``clk`` cycle plus D old, and D is negative where the
+``pclk`` latency is the larger. Every crossing carries a maximum
+delay of one ``clk`` period without clock latency (Clocks, resets and modes
+in doc/plan.rst), which sign-off times, and the first ECO run put the
+register's ``clk`` latency 157 ps after the stage's ``pclk`` latency, so D
+stays well under one ``clk`` cycle. The specification's window, from 3
+``pclk`` cycles plus 2 ``clk`` cycles to 3 ``pclk`` cycles less 1 ``clk``
+cycle, holds while D lies within one ``clk`` cycle either way, and it rejects a single
+synchronizer stage, whose value would be 2 ``pclk`` cycles old.
 
 A ``THRESHOLD`` write on a running core completes at the earliest 3 ``pclk``
 cycles after the core took the value (acknowledge synchronizer, then the
@@ -81,11 +89,15 @@ before fill (build/flow/eco.odb) and works as follows.
 3. The copied gates and the new registers are created, and the changed
    register (``u_apb.prdata_reg[2]``) takes its new data input. Gates of its
    old cone that then drive nothing are removed.
-4. Each new cell starts at the centre of the cells it connects to, and
-   detailed placement legalizes the new cells alone while every start cell
-   is locked.
+4. Each new cell starts at the centre of the placed cells it connects to,
+   found in repeated passes so that cells joined only to new cells follow
+   their neighbours, and the stage stops on a cell without one. Detailed
+   placement then legalizes the new cells alone while every start cell is
+   locked, and the stage prints the largest move.
 5. Each new register joins the nearest leaf net of its clock's tree
-   (``clknet_leaf_*_clk`` or ``clknet_leaf_*_pclk``).
+   (``clknet_leaf_*_clk`` or ``clknet_leaf_*_pclk``). The added load moves
+   the clock arrival at the release's sinks on that leaf, and the stage
+   prints the largest change.
 6. Every net whose pins changed loses its wires, and global and detailed
    routing run incrementally on those nets.
 7. Setup and hold are read on extracted wires against the release's ECO
@@ -99,7 +111,9 @@ The new registers stay off the scan chains. Joining a chain would change a
 start cell's scan input and the chain list of release 1.1, and the
 synchronizer stages should not sit in a chain. The three flops, the 28 gates
 in front of ``u_apb.evicting`` and the two inverters between the stages are
-therefore not tested by scan (33 of about 42,800 cells).
+therefore not tested by scan (33 of about 42,800 cells). In capture, the
+second stage is an unknown source for ``u_apb.prdata_reg[2]`` whenever the
+address selects ``STATUS``, which pattern generation must treat as such.
 ``u_apb.prdata_reg[2]`` stays on its chain with its new data input. The scan
 flush runs on the ECO netlist with the release's chain list.
 

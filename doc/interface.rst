@@ -367,7 +367,7 @@ byte offsets. Registers not listed read 0 and complete with ``apb_pslverr``.
      - RO
      - 0
      - bit 0 core ready (ports open), bit 1 MBIST running, bit 2 pool
-       evicting (from release 1.2)
+       evicting (from release 1.2). The reset value holds after ``rst_n``.
    * - 0x010
      - ``ENQ_COUNT``
      - RO, core
@@ -424,26 +424,36 @@ read completes at once with ``apb_pslverr`` and reads 0. ``ID``, ``QUANTUM``,
 ``THRESHOLD`` and ``STATUS`` complete without wait states.
 
 ``STATUS`` bit 2 (``EVICTING``) exists from release 1.2 on, and reads 0 in
-earlier releases. It is 1 while the occupancy is at or above the threshold
-that the core uses, which is the condition under which an arrival evicts, and
-0 otherwise. It is 0 while ``rst_n`` holds the core in reset, while MBIST
-runs, and from a core reset until the core has taken its first
-configuration. The core registers the condition once per ``clk`` cycle, and
-the value is carried to ``pclk`` through a two-stage synchronizer, so a read
+earlier releases. It shows a condition that the core evaluates once per
+``clk`` cycle: 1 while the occupancy at the start of the step is at or above
+the threshold that the core uses, which is the condition under which an
+arrival evicts, and 0 otherwise. The condition is 0 in every cycle in which
+the core is in reset or MBIST runs, and from a core reset until the core has
+taken its first configuration. The core registers the condition, and the
+register is carried to ``pclk`` through a two-stage synchronizer, so a read
 of ``STATUS`` still completes without wait states but returns a value that
-is a little old. The bit returned equals the condition of some core step
-that ended between 3 ``pclk`` cycles plus 2 ``clk`` cycles and 2 ``pclk``
-cycles before the ``pclk`` edge that completes the read. The window allows
-for a first synchronizer stage that resolves to the old value. A condition
-that lasts less than a ``pclk`` cycle may never be seen.
+is a little old. The bit returned equals the value that the condition had at
+some time between 3 ``pclk`` cycles plus 2 ``clk`` cycles and 3 ``pclk``
+cycles less 1 ``clk`` cycle before the ``pclk`` edge that completes the
+read. The window allows for a first synchronizer stage that resolves to the
+old value and for the clock latencies at the crossing. A condition that
+lasts less than a ``pclk`` cycle may never be seen.
+
+Bits 0, 1 and 2 are synchronized separately. A read within about 3 ``pclk``
+cycles of a core reset or of an MBIST start or end can therefore combine the
+old value of one bit with the new value of another, for example bit 1 and
+bit 2 both 1 just after an MBIST start.
 
 Because a ``THRESHOLD`` write on a running core completes only after the core
 has taken the value, a ``STATUS`` read that starts after the write completes
-returns the condition against the new threshold. An APB reset alone does not
-change the bit, which keeps following the core. The first ``STATUS`` read
-after ``presetn`` rises, after ``rst_n`` rises or after an MBIST run ends
-follows the same rule, so after a core reset or MBIST run it reads 0 until
-the pool fills again.
+returns the condition against the new threshold. An APB reset alone clears
+neither the bit nor its synchronizer, so the bit keeps following the core.
+The core takes the reset value of ``THRESHOLD`` at most 6 ``pclk`` cycles
+after ``presetn`` rises, and the bit then follows the condition against that
+value. The first ``STATUS`` read after ``presetn``, ``rst_n`` or ``trst_n``
+rises, or after an MBIST run ends, follows the same window, so after a core
+reset or MBIST run it reads 0 until the occupancy reaches the threshold
+again.
 
 Resets
 ------
