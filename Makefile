@@ -246,6 +246,10 @@ SIGNOFF_LOG ?= build/signoff.log
 # release bars and compares with the recorded figures, so it needs a run of its own.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT ?= build/signoff/fqs
+ECO_SIGNOFF_LOG ?= build/signoff_eco.log
+# the own checks on the ECO layout, with the release's scan chains and the patched RTL
+ECO_OWN = FLOW_DIR=$(ECO_DIR) SIGNOFF_OUT=build/signoff/fqs_eco VERIF_DIR=build/verif-eco \
+	SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt IR_MAPS=build/ir_maps_eco/{rail}.png RTL_FILES="$(ECO_RTL_FILES)"
 IR_MAPS ?= build/ir_maps/{rail}.png
 IR_MAP_RUN ?= $(SIGNOFF_OUT)
 OWN_CHECKS := check-slvt check-scan scan-flush-final xcheck ir-maps
@@ -254,15 +258,20 @@ OWN_CHECKS := check-slvt check-scan scan-flush-final xcheck ir-maps
 # sign-off run and the sub-make sit on separate lines, so that make -n does not
 # start a whole run, and the own checks still run after a failed sign-off.
 .PHONY: signoff own-checks $(OWN_CHECKS)
-signoff: views power-sources
-	@echo "signoff: whole run, log in $(SIGNOFF_LOG)"
-	@signoff run signoff/fqs.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).exit; cat $(SIGNOFF_LOG)
-	@$(MAKE) --no-print-directory own-checks; own=$$?; \
-	status=$$(cat $(SIGNOFF_LOG).exit); verdict=$$(tail -n 1 $(SIGNOFF_LOG)); \
-	case "$$status:$$verdict" in \
-		"0:SIGNOFF PASS"*|"0:SIGNOFF OPEN"*) echo "signoff: $$verdict";; \
-		*) echo "signoff: FAIL, last line '$$verdict', exit $$status"; own=1;; \
-	esac; exit $$own
+signoff: views power-sources eco-views
+	@echo "signoff: release 1.1 and its ECO side by side, logs in $(SIGNOFF_LOG) and $(ECO_SIGNOFF_LOG)"
+	@(signoff run signoff/fqs.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).exit) & \
+	(signoff run signoff/fqs_eco.toml $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_LOG) 2>&1; echo $$? > $(ECO_SIGNOFF_LOG).exit) & \
+	wait; cat $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG)
+	@echo "=== own checks of release 1.1"; $(MAKE) --no-print-directory own-checks; own=$$?; \
+	echo "=== own checks of the ECO layout"; $(MAKE) --no-print-directory own-checks $(ECO_OWN) || own=1; \
+	for log in $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG); do \
+		status=$$(cat $$log.exit); verdict=$$(tail -n 1 $$log); \
+		case "$$status:$$verdict" in \
+			"0:SIGNOFF PASS"*|"0:SIGNOFF OPEN"*) echo "signoff: $$verdict";; \
+			*) echo "signoff: FAIL, last line '$$verdict', exit $$status"; own=1;; \
+		esac; \
+	done; exit $$own
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -283,3 +292,58 @@ scan-flush-final:
 ir-maps:
 	@python3 scripts/ir_map.py --dir $(SIGNOFF_OUT)/ir --rail VDD=$(IR_VOLTS) VSS=0 --supply $(IR_VOLTS) \
 		--out '$(IR_MAPS)' --run '$(IR_MAP_RUN)'
+
+# release 1.2: the STATUS change, made as an ECO on the routed release 1.1 database
+ECO_DIR ?= build/eco
+ECO_TREE := $(ECO_DIR)/tree
+ECO_PATCHES := eco/rtl.patch
+ECO_RTL_FILES = $(addprefix $(ECO_TREE)/,$(RTL_FILES))
+ECO_STAGE := python3 scripts/stage.py --dir $(ECO_DIR)
+
+.PHONY: eco-tree eco-synth
+eco-tree:
+	@python3 scripts/eco_tree.py --tree $(ECO_TREE) $(ECO_PATCHES)
+
+eco-synth: eco-tree
+	@$(ECO_STAGE) --name synth --inputs $(ECO_RTL_FILES) $(SYNTH_SCRIPT) $(SDC_ALL) --outputs $(ECO_DIR)/synth.v \
+		--env $(STAGE_ENV) -- env LIB_FILES="$(FLOW_LIBS)" LEF_FILES="$(FLOW_LEFS)" DONT_USE="$(SYNTH_DONT_USE)" \
+		RTL_FILES="$(ECO_RTL_FILES)" REPORT_DIR=$(ECO_DIR) NETLIST=$(ECO_DIR)/synth.v $(SYNTH) $(SYNTH_SCRIPT)
+
+ECO_REGISTERS := eco/registers.txt
+ECO_START := $(FLOW_DIR)/eco.odb
+
+.PHONY: eco-cells eco-layout
+eco-cells: eco-synth synth
+	@python3 scripts/eco_cells.py --netlist $(ECO_DIR)/synth.v --record $(ECO_DIR)/registers.txt \
+		--released-record $(FLOW_DIR)/registers.txt --registers $(ECO_REGISTERS) --lef $(FLOW_LEFS) --out $(ECO_DIR)/cells.tcl
+
+eco-layout: eco-cells eco
+	@$(ECO_STAGE) --name eco --inputs $(FLOW_DIR)/eco.def $(ECO_DIR)/cells.tcl flow/eco_patch.tcl $(SDC_ALL) \
+		--outputs $(ECO_DIR)/eco.odb --env $(ECO_ENV) -- env RUN_DIR=$(ECO_DIR) ECO_START=$(ECO_START) \
+		ECO_CELLS=$(ECO_DIR)/cells.tcl $(PNR) flow/eco_patch.tcl
+
+.PHONY: eco-fill eco-gds eco-views
+eco-fill: eco-layout
+	@$(ECO_STAGE) --name fill --inputs $(ECO_DIR)/eco.def flow/fill.tcl \
+		--outputs $(ECO_DIR)/final.odb $(ECO_DIR)/final.def --env $(STAGE_ENV) FILL_CELLS -- \
+		env RUN_DIR=$(ECO_DIR) $(PNR) flow/fill.tcl
+
+eco-gds: eco-fill
+	@$(ECO_STAGE) --name gds --inputs $(ECO_DIR)/final.def flow/gds.py $(GDS_CELLS) --outputs $(ECO_DIR)/final.gds \
+		--env FLOW_LEFS -- klayout -zz -r flow/gds.py -rd def_file=$(ECO_DIR)/final.def -rd gds_out=$(ECO_DIR)/final.gds \
+		-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(FLOW_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
+		-rd allow_empty="$(GDS_ALLOW_EMPTY)"
+
+eco-views: eco-gds
+	@$(ECO_STAGE) --name views_slow --inputs $(ECO_DIR)/final.def flow/views.tcl $(SDC_ALL) \
+		--outputs $(ECO_DIR)/views/$(DESIGN_TOP)_slow.lib $(ECO_DIR)/views/$(DESIGN_TOP).lef \
+		--env $(STAGE_ENV) -- env RUN_DIR=$(ECO_DIR) VIEW_CORNER=slow VIEW_LIBS="$(FLOW_LIBS)" $(PNR) flow/views.tcl
+	@$(ECO_STAGE) --name views_fast --inputs $(ECO_DIR)/final.def flow/views.tcl $(SDC_ALL) \
+		--outputs $(ECO_DIR)/views/$(DESIGN_TOP)_fast.lib \
+		--env $(STAGE_ENV) FAST_LIBS -- env RUN_DIR=$(ECO_DIR) VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS)" $(PNR) flow/views.tcl
+	@for mode in $(MODES); do \
+		$(ECO_STAGE) --name views_sdc_$$mode --inputs $(ECO_DIR)/final.def flow/views_sdc.tcl $(SDC_ALL) \
+			--outputs $(ECO_DIR)/views/$(DESIGN_TOP)_$$mode.sdc --env $(STAGE_ENV) -- \
+			env RUN_DIR=$(ECO_DIR) VIEW_MODE=$$mode VIEW_SDC=constraints/fqs_$$mode.sdc $(PNR) flow/views_sdc.tcl || exit 1; \
+	done
+	cp $(ECO_DIR)/final.gds $(ECO_DIR)/views/$(DESIGN_TOP).gds

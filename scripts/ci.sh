@@ -28,7 +28,7 @@ verdict() {
 }
 
 signoff_only() {
-  signoff run signoff/fqs.toml --only "$1" > build/ci-signoff-$2.log 2>&1
+  signoff run "${3:-signoff/fqs.toml}" --only "$1" > build/ci-signoff-$2.log 2>&1
   local status=$?
   tail -n 40 build/ci-signoff-$2.log
   [ $status -eq 0 ] && verdict build/ci-signoff-$2.log
@@ -52,6 +52,9 @@ step "SLVT check fails on a 30% share" tests/cases/slvt_share_over/run.sh
 step "scan check fails on 33 chains and a 401-flop chain" tests/cases/scan_chain_limits/run.sh
 step "IR map fails on a missing or empty rail" tests/cases/ir_map_empty_rail/run.sh
 step "memory-test fault run fails on one memory's lost fail flag" tests/cases/mbist_single_fault/run.sh
+step "ECO: patched copy, its synthesis and the cones it adds" make eco-cells
+step "sign-off of the ECO: lock, design, bench" signoff_only lock,design,bench eco signoff/fqs_eco.toml
+step "ECO cone extraction fails on an unlisted new register" tests/cases/eco_cells_unlisted/run.sh
 
 echo
 for name in "${failures[@]}"; do
