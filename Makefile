@@ -296,7 +296,7 @@ ir-maps:
 # release 1.2: the STATUS change, made as an ECO on the routed release 1.1 database
 ECO_DIR ?= build/eco
 ECO_TREE := $(ECO_DIR)/tree
-ECO_PATCHES := eco/rtl.patch
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_RTL_FILES = $(addprefix $(ECO_TREE)/,$(RTL_FILES))
 ECO_STAGE := python3 scripts/stage.py --dir $(ECO_DIR)
 

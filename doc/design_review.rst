@@ -205,7 +205,8 @@ after them lists the cases that held.
        synchronizer, and that the core takes the reset threshold at most 6
        ``pclk`` cycles after ``presetn`` rises. The table's reset value is
        that after ``rst_n``.
-     - ``test=resets`` (``presetn`` alone with the bit set)
+     - ``test=resets`` (``presetn`` alone at occupancy 420 and at 460,
+       threshold 400)
    * - E2
      - The new registers and inner gates connect only to other new cells, so
        "the centre of the cells it connects to" gives them no start
@@ -232,14 +233,18 @@ after them lists the cases that held.
      - The condition is defined in every ``clk`` cycle, 0 in reset and
        during MBIST, and the window is stated in time. "Until the pool fills
        again" became "until the occupancy reaches the threshold again".
-     - ``test=resets``, ``test=mbist`` (reads across the reset edge)
+     - ``test=resets`` (reads back to back across the ``rst_n`` edge),
+       ``test=mbist`` (reads during and after the run). No read is made
+       across an MBIST start, whose cycle the bench cannot see.
    * - E5
      - At an MBIST start, bit 1 can read 1 while bit 2 still reads 1,
        because the bits have separate synchronizers.
      - low
      - The specification states that the bits are synchronized separately
        and may combine old and new values for about 3 ``pclk`` cycles.
-     - the bench checks each bit against its own window
+     - the bench compares bits 0 and 1 only where they are steady, and
+       bit 2 against its own window. A read that mixes old and new values
+       is not produced on purpose.
    * - E6
      - With a crossing delay of 1.5 ns a read shows a step 32.6 ns old,
        outside the window, and the plan's derivation left that delay
@@ -255,7 +260,8 @@ after them lists the cases that held.
      - low
      - The newer end of the window is 3 ``pclk`` cycles less 1 ``clk``
        cycle.
-     - bench window check; sign-off ``crossings``
+     - ``test=apb`` (a read that starts as the arrival reaching the
+       threshold lands must read 0); sign-off ``crossings``
    * - E8
      - The plan counted 64 cells without scan, but only the cells in front
        of the unscanned flops are untested. The second stage feeds an
@@ -269,7 +275,8 @@ after them lists the cases that held.
        that fails to apply could land.
      - low
      - CI runs the ECO configuration's lock, design and bench checks on the
-       patched copy.
+       patched copy, and the patched bench on the released RTL, where seven
+       runs must fail on bit 2.
      - CI
 
 .. list-table::
@@ -282,12 +289,13 @@ after them lists the cases that held.
    * - occupancy at the threshold minus one, at it, and at 512 with
        threshold 512
      - 0, 1 and 1, as for the eviction
-     - ``test=apb``, ``test=directed``
+     - ``test=apb`` (threshold 24 at 23 and 24, threshold 512 at 511 and
+       512)
    * - ``THRESHOLD`` raised above the occupancy while the bit is 1, or
        lowered under it while 0
      - a read that starts after the write completes shows the new
        condition
-     - ``test=apb``
+     - ``test=apb`` (24 to 40 with the bit set, 40 to 20 with it clear)
    * - ``THRESHOLD`` write refused, or made during a core reset or MBIST
      - the bit is unchanged, or 0
      - ``test=apb``, ``test=resets``

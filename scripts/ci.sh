@@ -55,6 +55,7 @@ step "memory-test fault run fails on one memory's lost fail flag" tests/cases/mb
 step "ECO: patched copy, its synthesis and the cones it adds" make eco-cells
 step "sign-off of the ECO: lock, design, bench" signoff_only lock,design,bench eco signoff/fqs_eco.toml
 step "ECO cone extraction fails on an unlisted new register" tests/cases/eco_cells_unlisted/run.sh
+step "ECO bench fails on the released RTL" tests/cases/eco_bench_released_rtl/run.sh
 
 echo
 for name in "${failures[@]}"; do

@@ -114,6 +114,19 @@ scheme = "qualified"
 from = ["u_apb.snap_data"]
 reason = "counter snapshot, held in the core from the acknowledge until the next request, and taken on the synchronised acknowledge"
 
+# A single memory's lost fail flag must fail the memory-test fault run, which
+# signoff names by its first six memories. Each patch cuts one flag in the
+# released RTL, which make eco-tree copies and patches.
+[[fault]]
+patch = "tests/cases/mbist_single_fault/evict_compare.patch"
+build = "make eco-tree"
+fails = "bench:run/test=mbist,mbist_fault=u_bank0_hdr0,u_bank0_hdr1,u_bank0_hdr2,u_bank0_hdr3,u_bank0_desc,u_bank1_hdr0"
+
+[[fault]]
+patch = "tests/cases/eco_mbist_header_fault/hdr_compare.patch"
+build = "make eco-tree"
+fails = "bench:run/test=mbist,mbist_fault=u_bank0_hdr0,u_bank0_hdr1,u_bank0_hdr2,u_bank0_hdr3,u_bank0_desc,u_bank1_hdr0"
+
 # views of the ECO layout kept in the repository, written by make eco-views
 [[rebuilt]]
 committed = "views/eco/fqs.lef"
