@@ -6,7 +6,9 @@ hardened flat on ASAP7 at 830 MHz (1.205 ns) with twelve SRAM macros. Its
 behaviour at the ports and registers is specified in doc/interface.rst. This
 document gives the structure that implements it, the floorplan and clocking,
 and the sizes and margins they are derived from. Figures name the run that
-produced them, and the runs are recorded in runs/.
+produced them, and the runs are recorded in runs/. It describes release
+1.1. Release 1.2 adds ``STATUS`` bit 2 as an ECO on the routed database of
+release 1.1, planned in doc/eco.rst.
 
 Units
 -----
