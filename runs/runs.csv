@@ -18,3 +18,5 @@ release-1.0,views,sign-off extraction,57.4,0.0,0.9,0,0,0,18679,signoff_final.rst
 hold-margin,views,sign-off extraction,55.4,0.0,13.1,0,0,0,,hold_margin.rst
 record-1.1,views,sign-off extraction,55.4,0.0,13.1,0,0,0,18767,signoff_1.1.rst
 release-1.1,views,sign-off extraction,55.4,0.0,13.1,0,0,0,18767,signoff_1.1.rst
+eco-first,views,sign-off extraction,56.3,0.0,13.1,0,0,0,18772,eco_1.2.rst
+record-1.2,views,sign-off extraction,56.3,0.0,13.1,0,0,0,18772,eco_1.2.rst

@@ -6,12 +6,20 @@ voltage files of the sign-off IR check, drawn by scripts/ir_map.py on one
 colour scale (0 to 13 mV) with the worst pin of each 2 um bin. The
 "before" maps are run ir-start-53, the sign-off IR check on the first
 closed layout of the 53% outline. The "after" maps are the IR check of run
-signoff-final, the whole sign-off run of the release 1.0 layout. The
-changes between them and the attempts that led to them are in
-runs/ir_hot_spots.rst. Release 1.1 adds 1,498 delay cells for hold, and its
-IR check (run release-1.1) reads 4.72 mV on VDD and 5.58 mV on VSS. Its
-maps, drawn by the same script in that run, are not kept here; the peaks it
-lists are compared with release 1.0's in runs/signoff_1.1.rst.
+record-1.2, the whole sign-off run of the release 1.2 layout, which is the
+delivered one: release 1.1 with the ECO of doc/eco.rst. They were drawn
+with::
+
+   python3 scripts/ir_map.py --dir build/signoff/fqs_eco/ir --rail VDD=0.7 VSS=0 \
+      --supply 0.7 --out 'doc/ir/{rail}_after.png' --run record-1.2 --scale 0 13 --peaks 4
+
+and the figures of each place below were read from the same files by
+scripts/ir_places.py. The changes between the before and after layouts and
+the attempts that led to them are in runs/ir_hot_spots.rst. That work
+ended on release 1.0. Release 1.1 added 1,498 delay cells for hold and
+release 1.2 64 cells of the ECO; neither moved the worst drop of a rail by
+more than 0.01 mV, and the places below by at most 0.07 mV from the
+release 1.0 maps that stood here before.
 
 The limit is 3% of 0.7 V at 1.25 times the virus power, which is 2.4% at
 the virus power. Static drop scales with current, so the figures at 1.25
@@ -33,17 +41,17 @@ times are the measured ones times 1.25.
    * - worst of the rail
      - VSS
      - 12.41 mV, 1.77% (2.22% at 1.25 times)
-     - 5.57 mV, 0.80% (0.99% at 1.25 times)
+     - 5.58 mV, 0.80% (1.00% at 1.25 times)
      - -55%
    * - west strip, enqueue register
      - VDD
      - 11.98 mV
-     - 4.38 mV
+     - 4.45 mV
      - -63%
    * - west strip, enqueue register
      - VSS
      - 12.41 mV
-     - 3.34 mV
+     - 3.40 mV
      - -73%
    * - east strip, dequeue outputs
      - VSS
@@ -59,7 +67,7 @@ times are the measured ones times 1.25.
      - VDD
      - 6.16 mV
      - 4.71 mV
-     - -23%
+     - -24%
    * - link copy ``u_copy_evict``
      - VDD
      - 5.60 mV
@@ -68,8 +76,8 @@ times are the measured ones times 1.25.
    * - top of the first pin channel
      - VSS
      - 5.19 mV
-     - 5.57 mV
-     - +7%
+     - 5.58 mV
+     - +8%
 
 Each place is the worst pin within its area: the west strip from x 0 to 13
 um and y 130 to 175 um, the east strip from x 138 to 155 um and y 130 to
