@@ -257,12 +257,13 @@ OWN_CHECKS := check-slvt check-scan scan-flush-final xcheck ir-maps
 # OPEN passes only when every failing item is listed in signoff/pending. The
 # sign-off run and the sub-make sit on separate lines, so that make -n does not
 # start a whole run, and the own checks still run after a failed sign-off.
+# The two runs go one after the other: side by side, in a clean clone on a
+# machine of 47 GB, they ran out of memory and the kernel stopped the second.
 .PHONY: signoff own-checks $(OWN_CHECKS)
 signoff: views power-sources eco-views
-	@echo "signoff: release 1.1 and its ECO side by side, logs in $(SIGNOFF_LOG) and $(ECO_SIGNOFF_LOG)"
-	@(signoff run signoff/fqs.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).exit) & \
-	(signoff run signoff/fqs_eco.toml $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_LOG) 2>&1; echo $$? > $(ECO_SIGNOFF_LOG).exit) & \
-	wait; cat $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG)
+	@echo "signoff: release 1.1, then its ECO, logs in $(SIGNOFF_LOG) and $(ECO_SIGNOFF_LOG)"
+	@signoff run signoff/fqs.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).exit; cat $(SIGNOFF_LOG)
+	@signoff run signoff/fqs_eco.toml $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_LOG) 2>&1; echo $$? > $(ECO_SIGNOFF_LOG).exit; cat $(ECO_SIGNOFF_LOG)
 	@echo "=== own checks of release 1.1"; $(MAKE) --no-print-directory own-checks; own=$$?; \
 	echo "=== own checks of the ECO layout"; $(MAKE) --no-print-directory own-checks $(ECO_OWN) || own=1; \
 	for log in $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG); do \
