@@ -20,3 +20,5 @@ record-1.1,views,sign-off extraction,55.4,0.0,13.1,0,0,0,18767,signoff_1.1.rst
 release-1.1,views,sign-off extraction,55.4,0.0,13.1,0,0,0,18767,signoff_1.1.rst
 eco-first,views,sign-off extraction,56.3,0.0,13.1,0,0,0,18772,eco_1.2.rst
 record-1.2,views,sign-off extraction,56.3,0.0,13.1,0,0,0,18772,eco_1.2.rst
+release-1.2-oom,views,sign-off extraction,,,,,,,,signoff_1.2.rst
+release-1.2,views,sign-off extraction,56.3,0.0,13.1,0,0,0,18772,signoff_1.2.rst
