@@ -78,7 +78,7 @@
       "+test=resets",
       "+test=apb",
       "+test=mbist",
-      "+test=mbist +mbist_fault=u_bank0_hdr0,u_bank0_desc,u_bank1_hdr3,u_bank1_desc,u_copy_deq,u_copy_evict"
+      "+test=mbist +mbist_fault=u_bank0_hdr0,u_bank0_hdr1,u_bank0_hdr2,u_bank0_hdr3,u_bank0_desc,u_bank1_hdr0,u_bank1_hdr1,u_bank1_hdr2,u_bank1_hdr3,u_bank1_desc,u_copy_deq,u_copy_evict"
     ]
   },
   "spec": "doc/interface.rst",

@@ -93,6 +93,11 @@ from = ["u_apb.cfg_req", "u_apb.cfg_ack", "u_apb.snap_req", "u_apb.snap_ack", "u
 reason = "single-bit request, acknowledge and status levels, each held until seen, into two-flop synchronisers"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.evicting"]
+reason = "STATUS bit 2, a level registered in the core and read on pclk through a two-flop synchroniser"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb.cfg_hold_quantum", "u_apb.cfg_hold_threshold"]
 reason = "held configuration, loaded only while the handshake is idle and taken by the core on the synchronised request"
@@ -107,10 +112,16 @@ scheme = "qualified"
 from = ["u_apb.snap_data"]
 reason = "counter snapshot, held in the core from the acknowledge until the next request, and taken on the synchronised acknowledge"
 
-# a single memory's lost fail flag must fail the memory-test fault run
+# A single memory's lost fail flag must fail the memory-test fault run over all
+# twelve memories, which signoff names by its first six.
 [[fault]]
 patch = "tests/cases/mbist_single_fault/evict_compare.patch"
-fails = "bench:run/test=mbist,mbist_fault=u_bank0_hdr0,u_bank0_desc,u_bank1_hdr3,u_bank1_desc,u_copy_deq,u_copy_evict"
+fails = "bench:run/test=mbist,mbist_fault=u_bank0_hdr0,u_bank0_hdr1,u_bank0_hdr2,u_bank0_hdr3,u_bank0_desc,u_bank1_hdr0"
+
+[[fault]]
+patch = "tests/cases/mbist_header_fault/hdr_compare.patch"
+fails = "bench:run/test=mbist,mbist_fault=u_bank0_hdr0,u_bank0_hdr1,u_bank0_hdr2,u_bank0_hdr3,u_bank0_desc,u_bank1_hdr0"
+
 # views kept in the repository, written by make views
 [[rebuilt]]
 committed = "views/fqs.lef"
