@@ -311,3 +311,137 @@ after them lists the cases that held.
    * - scan chains
      - unchanged, the new flops are off them
      - scan flush on the ECO netlist
+
+Release 2.0 re-spin
+-------------------
+
+The re-spin takes release 1.2's change into the RTL and implements the block
+again in release 1.2's outline, with the three registers of that change on the
+scan chains, spare cells, and hold at the ports timed as sign-off times it
+(doc/plan.rst, Release 2.0). Its plan was reviewed with the requirements and
+the specification alone, before the layout scripts changed. Rows S1 to S12
+are the faults found, each with the decision taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The last stage repairs hold with the fast corner alone, so its setup
+       guard sees FF setup slack only. A memory write-data bit with +60 ps of
+       setup at SS and a small hold miss at FF gets a delay cell of about
+       79 ps at SS and fails setup there, and the slow session after it only
+       checks. The earlier stages still pick one reference register for both
+       corners.
+     - high
+     - The hold repair takes only ends that miss the margin, which kept it to
+       a few dozen cells on short paths in the trial run. The slow session
+       after it stops the flow if SS setup falls under the 5 ps setup margin
+       or SS hold under 0, and the slow session before it repairs SS hold.
+       The earlier stages repair only real misses on estimates, so their
+       reference register sets no margin. Hold at SS is a figure of the run
+       record.
+     - flow stage ``eco_check``; run record (SS setup before and after the
+       hold repair, sign-off SS and FF hold)
+   * - S2
+     - A path that the flow leaves at +5.0 ps reads 1 ps under 0 at chip
+       level if the flat timing reads 6 ps worse, and any difference between
+       the flow and sign-off puts sign-off under the block's +5.0 ps target.
+     - medium
+     - The margin is 5 ps for the chip's flat timing plus 2 ps for the
+       difference between the flow's extraction and sign-off's on the port
+       paths of release 1.1 (up to 2.2 ps with the same reference register).
+       The block's target stays +5.0 ps, which sign-off holds as a goal.
+     - sign-off ``goals`` (``hold_slack_ns``); run record (flow against
+       sign-off on the worst port paths)
+   * - S3
+     - Shift clocks the memories with enables and addresses from scan flops,
+       so shifting overwrites what the memory test left, and the first load
+       writes with unknown enables and addresses. The simulation never runs
+       the memory test.
+     - medium
+     - No RTL change in this release (the RTL is frozen with release 1.2's
+       change). The capture check presets the memories after the first load
+       and reports what they add without the preset. Holding the memory
+       enables off in test mode is listed for the next RTL change.
+     - capture check (``make scan-capture-final``), README weaknesses
+   * - S4
+     - Capture pulses ``clk`` and ``pclk`` once each, but the order and gap
+       are not stated, and a synchronizer's first stage then captures a value
+       that depends on them. Four-state simulation cannot show this.
+     - medium
+     - Test patterns pulse one clock domain at a time, ``clk`` first, as the
+       capture check does. The check does not try the other order, which is
+       listed as a weakness.
+     - capture check; README weaknesses
+   * - S5
+     - The delay cell gives about 36 ps early against a need of 25 ps, so an
+       enqueue register whose clock is more than about 6 ps late against the
+       reference register needs a hold cell again, and with 10 ps of branch
+       skew all 577 would.
+     - medium
+     - No latency target. The count of hold cells on enqueue inputs after
+       the last stage is a figure of the run record.
+     - run record (hold cells by class)
+   * - S6
+     - Release 1.2's 1,712 chain-hop and 289 memory write-data hold cells lie
+       on paths that the plan changes only by the margin, and a chain hop
+       onto a branch 20 ps later still needs a hold cell.
+     - medium
+     - Chains are not stitched again by clock-gate branch. The hold repair
+       takes only ends that miss the margin, which left 179 hold cells in the
+       trial on release 1.1's netlist, 155 on chain hops and none on memory
+       inputs. The run record counts hold cells by class.
+     - run record (hold cells by class)
+   * - S7
+     - Design repair can swap a delay-cell port buffer for a stronger buffer
+       to mend slew, which removes 26 ps and brings the hold cells back.
+     - medium
+     - The delay cells are dont_touch from the moment they replace the port
+       buffers.
+     - run record (masters of the enqueue and scan input port buffers on
+       the final layout)
+   * - S8
+     - The plan gives no synthesized cell count or area for either netlist,
+       so the starting utilization in the fixed outline and the cap on final
+       cells cannot be derived from it.
+     - medium
+     - The plan gives both netlists' cells and areas, derives the planned
+       utilization from areas, and the run table counts cells by class.
+     - ``ci-flow`` (floorplan check, 53% within 0.5 point); run table
+   * - S9
+     - The 608 delay-cell port buffers serve hold only, so whether the 300
+       hold cells are met depends on how they are counted.
+     - low
+     - Every figure gives the cells that hold repair inserted and the delay
+       cells that replace port buffers apart.
+     - run record, README
+   * - S10
+     - A group holds 12 cells, while release 1.2's change took 64 with 3
+       flops and a 20-gate comparator, so repeating it draws on about five
+       groups tens of um apart.
+     - low
+     - No larger groups. A change of that size takes the nearest groups in
+       the control area, where they are densest. No trial of such a change
+       was made.
+     - doc/integration.rst (spare cells)
+   * - S11
+     - The 30 um rule alone takes about 30 groups, and a denser control area
+       takes the count past 1% of the cells. Removing a group from a layout
+       fails the check only if that group is the sole cover of some cell.
+     - low
+     - The count comes from the placement script's cover, and the failing
+       case removes a group that is the sole cover of a cell.
+     - spare cell check (``make check-spares``) and its failing case
+   * - S12
+     - The spare flops are neither in the scan rule's exceptions nor in the
+       list of state that scan does not load.
+     - low
+     - The plan names them as off the chains, with every input tied and the
+       output unloaded.
+     - scan check on the final netlist; capture check
