@@ -23,3 +23,6 @@ THREADS := 8
 
 # the router's warnings for an SDC name that matches nothing
 PNR_NO_MATCH := STA-0349|STA-0351|STA-0363|STA-0366|STA-0471|not found
+
+# router-specific steps that the layout scripts call by name
+export PNR_HOOKS := tools/pnr_hooks.tcl
