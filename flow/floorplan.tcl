@@ -32,9 +32,9 @@ foreach inst [$block getInsts] {
     if {[string match DFFHQN* [$master getName]]} { incr flops }
 }
 
-# outline
-# The outline holds the netlist as it enters placement at the target utilization:
-# the synthesized cells with the scan flops swapped in, the taps and the macros.
+# sizing at the target utilization
+# The netlist is sized as it enters placement: the synthesized cells with the
+# scan flops swapped in, the taps and the macros.
 set site_width 0.054
 set row_height 0.270
 set target_utilization 0.53
@@ -54,8 +54,17 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set rows [expr {$core_height / $row_height}]
     set taps [expr {$rows * (2 + $core_width / $tap_pitch) * $tap_area}]
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set sized_width [expr {ceil($core_width / $site_width) * $site_width}]
+set sized_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# outline
+# The core is release 1.2's, so that the chip's floorplan and the block's abstract stay as released.
+set core_width 151.308
+set core_height 227.070
+set taps [expr {($core_height / $row_height) * (2 + $core_width / $tap_pitch) * $tap_area}]
+set planned_utilization [expr {($netlist_area + $taps + $macro_area) / ($core_width * $core_height)}]
+puts [format "planned utilization in the release outline: %.1f%%, the netlist alone sizes a core of %.3f by %.3f um" \
+    [expr {100 * $planned_utilization}] $sized_width $sized_height]
 
 # pool cluster
 # Bank 1 stands ten M4 pitches below bank 0. Abutted, the lowest M4 pin of a
@@ -243,8 +252,9 @@ set record [open $env(RUN_DIR)/floorplan.rpt w]
 foreach {key value} [list \
     cell_area_um2 $cell_area macro_area_um2 $macro_area flops $flops macro_inputs $macro_inputs \
     scan_growth_um2 $scan_growth tap_area_um2 $taps \
-    planned_utilization [expr {($netlist_area + $taps + $macro_area) / ($core_width * $core_height)}] \
-    target_utilization $target_utilization core_width_um $core_width core_height_um $core_height \
+    planned_utilization $planned_utilization target_utilization $target_utilization \
+    sized_core_width_um $sized_width sized_core_height_um $sized_height \
+    core_width_um $core_width core_height_um $core_height \
     die_width_um $die_width die_height_um $die_height halo_um $halo channel_um $channel \
     strip_um $strip density_ceiling $density_ceiling \
     west_density [dict get $densities west] east_density [dict get $densities east] \

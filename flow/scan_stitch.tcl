@@ -157,8 +157,6 @@ foreach inst [$block getInsts] {
     if {$loads == 0} { odb::dbInst_destroy $inst }
 }
 global_connect
-# The scan ports now have loads, so every pin is placed again beside its logic.
-source flow/pins.tcl
 puts "scan stitch: [llength $chains] chains, [llength $clk_flops] clk flops, [llength $pclk_flops] pclk flops"
 
 write_db $env(RUN_DIR)/scan_stitch.odb

@@ -14,8 +14,13 @@ MAX_CHAINS = 32
 MAX_CHAIN_LENGTH = 400
 PLANNED_UTILIZATION = 0.53
 ASPECT = 1.5
+RELEASE_CORE_UM = (151.308, 227.070)
+RELEASE_MARGIN_UM = 1.08
 DIE_AREA_UM2 = (34700.0, 35300.0)
 AREAS = ["west", "east", "channel", "control"]
+RECORD_KEYS = ["planned_utilization", "sized_core_width_um", "sized_core_height_um", "core_width_um",
+               "core_height_um", "density_ceiling", "halo_um", "cluster_bottom_um", "cluster_top_um"] + \
+    [f"{name}_density" for name in AREAS]
 GRID = 0.001
 
 
@@ -97,6 +102,9 @@ def read_record(path):
         for line in handle:
             key, value = line.split()
             record[key] = float(value)
+    for key in RECORD_KEYS:
+        if key not in record:
+            raise SystemExit(f"check_floorplan: {path} has no {key}")
     return record
 
 
@@ -124,17 +132,35 @@ def check_utilization(components, masters, record, low, high, faults, figures):
     if not low <= utilization <= high:
         faults.append(f"utilization {100 * utilization:.1f}% outside {100 * low:.1f}% to {100 * high:.1f}%")
     planned = record["planned_utilization"]
-    figures["planned utilization"] = f"{100 * planned:.1f}%"
+    figures["planned utilization"] = (f"{100 * planned:.1f}% against {100 * PLANNED_UTILIZATION:.0f}%, "
+                                      f"the netlist alone sizes a core of {record['sized_core_width_um']:.3f} "
+                                      f"by {record['sized_core_height_um']:.3f} um")
     if abs(planned - PLANNED_UTILIZATION) > 0.005:
-        faults.append(f"the outline is sized for {100 * planned:.1f}%, not {100 * PLANNED_UTILIZATION:.0f}%")
+        faults.append(f"the netlist fills the outline to {100 * planned:.1f}%, more than half a point "
+                      f"from {100 * PLANNED_UTILIZATION:.0f}%")
 
 
-def check_outline(die, record, faults, figures):
+def check_outline(die, rows, row_height, record, faults, figures):
     width, height = die[2] - die[0], die[3] - die[1]
     area = width * height
     figures["die"] = f"{width:.3f} x {height:.3f} um, {area:,.0f} um2"
     if not DIE_AREA_UM2[0] <= area <= DIE_AREA_UM2[1]:
         faults.append(f"die area {area:,.0f} um2 outside {DIE_AREA_UM2[0]:,.0f} to {DIE_AREA_UM2[1]:,.0f} um2")
+
+    core_width, core_height = RELEASE_CORE_UM
+    release_die = (0.0, 0.0, core_width + 2 * RELEASE_MARGIN_UM, core_height + 2 * RELEASE_MARGIN_UM)
+    if any(abs(found - wanted) > GRID / 2 for found, wanted in zip(die, release_die)):
+        faults.append(f"die {width:.3f} x {height:.3f} um, not release 1.2's "
+                      f"{release_die[2]:.3f} x {release_die[3]:.3f} um")
+    release_core = (RELEASE_MARGIN_UM, RELEASE_MARGIN_UM, RELEASE_MARGIN_UM + core_width, RELEASE_MARGIN_UM + core_height)
+    if rows:
+        span = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + row_height)
+        if any(abs(found - wanted) > GRID / 2 for found, wanted in zip(span, release_core)):
+            faults.append("rows span (" + " ".join(f"{value:.3f}" for value in span) + "), not release 1.2's core ("
+                          + " ".join(f"{value:.3f}" for value in release_core) + ")")
+    if abs(record["core_width_um"] - core_width) > GRID / 2 or abs(record["core_height_um"] - core_height) > GRID / 2:
+        faults.append(f"the record plans a core of {record['core_width_um']:.3f} x {record['core_height_um']:.3f} um, "
+                      f"not release 1.2's {core_width:.3f} x {core_height:.3f} um")
     core_aspect = record["core_height_um"] / record["core_width_um"]
     if abs(core_aspect - ASPECT) > 0.01:
         faults.append(f"core aspect {core_aspect:.3f}, not {ASPECT}")
@@ -322,9 +348,14 @@ def check_chains(components, nets, faults, figures):
         faults.append(f"{len(lengths)} chains, over {MAX_CHAINS}")
     if not lengths:
         faults.append("no scan chain found")
-    left = scan_flops - chained
+    # spare flops stay off the chains, with every input tied
+    spares = {name for name in scan_flops if name.startswith("spare_")}
+    if spares & chained:
+        faults.append(f"{len(spares & chained)} spare flops on a chain, such as {sorted(spares & chained)[0]}")
+    left = scan_flops - chained - spares
     if left:
         faults.append(f"{len(left)} scan flops on no chain, such as {sorted(left)[0]}")
+    figures["spare flops"] = len(spares)
     if lengths:
         figures["chains"] = f"{len(lengths)}, {min(lengths)} to {max(lengths)} flops"
 
@@ -347,8 +378,8 @@ def main():
     faults = []
     figures = {}
     check_utilization(components, masters, record, *args.utilization, faults, figures)
-    check_outline(die, record, faults, figures)
     row_height = masters["asap7sc7p5t"]["size"][1]
+    check_outline(die, layout["rows"], row_height, record, faults, figures)
     check_macros(components, masters, layout["rows"], row_height, faults, figures)
     check_keepouts(layout, masters, record["halo_um"], row_height, args.placed, faults)
     check_pins(pins, die, record, faults)

@@ -2,8 +2,9 @@
 """Write the bad inputs of this case from a flow folder after the scan swap.
 
 fqs.def.gz is scan_swap.def without its nets and with enq_hdr[0]
-moved to the south edge, and
-floorplan_over.rpt is floorplan.rpt with the control area planned at 65%.
+moved to the south edge. floorplan_over.rpt is floorplan.rpt with the
+control area planned at 65%, and floorplan_small.rpt plans the core of
+151.200 by 226.800 um that the re-spin's netlist alone would size.
 """
 import gzip
 import pathlib
@@ -29,3 +30,9 @@ over, count = re.subn(r"^control_density \S+$", "control_density 0.650", record,
 if count != 1:
     sys.exit("make_case: no control_density in floorplan.rpt")
 (case / "floorplan_over.rpt").write_text(over)
+
+small = re.sub(r"^core_width_um \S+$", "core_width_um 151.200", record, flags=re.M)
+small, count = re.subn(r"^core_height_um \S+$", "core_height_um 226.800", small, flags=re.M)
+if count != 1:
+    sys.exit("make_case: no core_height_um in floorplan.rpt")
+(case / "floorplan_small.rpt").write_text(small)

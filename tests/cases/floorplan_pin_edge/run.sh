@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # enq_hdr[0] was moved from the west edge to the south edge of a scan-swapped
-# floorplan, and a second record plans the control area over its density
-# ceiling. The floorplan check must fail on that pin alone with the first
-# record, and on the pin and the control area with the second.
+# floorplan, a second record plans the control area over its density ceiling,
+# and a third plans a core smaller than release 1.2's. The floorplan check must
+# fail on that pin alone with the first record, and on the pin and the one
+# planning fault with each of the others.
 # make_case.py writes the inputs from a flow folder.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
@@ -35,8 +36,10 @@ expect_faults() {
 expect_faults "$case_dir/floorplan.rpt" 1 'pin enq_hdr\[0\] .* is not on the west edge'
 expect_faults "$case_dir/floorplan_over.rpt" 2 'pin enq_hdr\[0\] .* is not on the west edge' \
     'control area planned at 65.0%, over the 60% ceiling'
+expect_faults "$case_dir/floorplan_small.rpt" 2 'pin enq_hdr\[0\] .* is not on the west edge' \
+    "the record plans a core of 151.200 x 226.800 um, not release 1.2's"
 if [ "$failed" -eq 0 ]; then
-  echo "floorplan_pin_edge: 2 passed, 0 failed"
+  echo "floorplan_pin_edge: 3 passed, 0 failed"
 else
   echo "floorplan_pin_edge: failed"
   exit 1
