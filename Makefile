@@ -28,6 +28,9 @@ export RUN_DIR := $(FLOW_DIR)
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ*
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
 export PORT_BUFFER := BUFx4_ASAP7_75t_R
+# delay cells as the port buffers of the clk data inputs, derived in doc/plan.rst
+export PORT_HOLD_BUFFER := HB4xp67_ASAP7_75t_R
+export PORT_HOLD_INPUTS := enq_valid enq_hdr[*] enq_desc[*] $(foreach chain,$(shell seq 0 30),scan_in[$(chain)])
 # Hold repair alone may use the delay cells. As general buffers they also took
 # ports and long wires, and the global router's congested edges grew fourfold.
 export HOLD_CELLS := $(foreach size,1 2 3 4,*/HB$(size)xp67_ASAP7_75t_R)
@@ -43,7 +46,7 @@ synth:
 		RTL_FILES="$(RTL_FILES)" REPORT_DIR=$(FLOW_DIR) $(SYNTH) $(SYNTH_SCRIPT)
 
 floorplan: synth
-	@$(STAGE) --name floorplan --inputs $(NETLIST) flow/floorplan.tcl flow/pins.tcl flow/read_design.tcl $(SDC_ALL) \
+	@$(STAGE) --name floorplan --inputs $(NETLIST) flow/floorplan.tcl flow/pins.tcl views/eco/fqs.lef flow/read_design.tcl $(SDC_ALL) \
 		--outputs $(FLOW_DIR)/floorplan.odb --env $(STAGE_ENV) PORT_BUFFER -- $(PNR) flow/floorplan.tcl
 
 pdn: floorplan
@@ -59,10 +62,10 @@ global-place: scan
 		--outputs $(FLOW_DIR)/global_place.odb --env $(STAGE_ENV) -- $(PNR) flow/global_place.tcl
 
 place: global-place
-	@$(STAGE) --name scan_stitch --inputs $(FLOW_DIR)/global_place.def flow/scan_stitch.tcl flow/pins.tcl flow/read_design.tcl $(SDC_ALL) \
+	@$(STAGE) --name scan_stitch --inputs $(FLOW_DIR)/global_place.def flow/scan_stitch.tcl flow/read_design.tcl $(SDC_ALL) \
 		--outputs $(FLOW_DIR)/scan_stitch.odb --env $(STAGE_ENV) -- $(PNR) flow/scan_stitch.tcl
 	@$(STAGE) --name detail_place --inputs $(FLOW_DIR)/scan_stitch.def flow/detail_place.tcl flow/read_design.tcl $(SDC_ALL) \
-		--outputs $(FLOW_DIR)/detail_place.odb --env $(STAGE_ENV) -- $(PNR) flow/detail_place.tcl
+		--outputs $(FLOW_DIR)/detail_place.odb --env $(STAGE_ENV) PORT_HOLD_BUFFER PORT_HOLD_INPUTS -- $(PNR) flow/detail_place.tcl
 
 MODES := func shift capture mbist
 
@@ -133,46 +136,60 @@ export CTS_MACRO_BUFFER := BUFx8_ASAP7_75t_SL
 export CTS_MAX_SKEW := 25
 export CTS_MAX_SLEW := 70
 export CTS_SETUP_MARGIN := 10
-export CTS_HOLD_MARGIN := 10
+# Before the last stage hold is repaired only where it misses, since these
+# stages see one reference register for both corners (doc/plan.rst).
+export CTS_HOLD_MARGIN := 0
 export CTS_BUFFER_PADDING := 4
 CTS_ENV := $(STAGE_ENV) FAST_LIBS HOLD_CELLS CTS_BUFFERS CTS_MACRO_BUFFER PORT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW CTS_SETUP_MARGIN CTS_HOLD_MARGIN \
 	CTS_BUFFER_PADDING
 
+# spare cells in the free sites of the legal placement
+.PHONY: spares
+spares: place
+	@$(STAGE) --name spares --inputs $(FLOW_DIR)/detail_place.def flow/spares.tcl flow/read_design.tcl \
+		--outputs $(FLOW_DIR)/spares.odb --env $(STAGE_ENV) -- $(PNR) flow/spares.tcl
+
 .PHONY: cts
-cts: place
-	@$(STAGE) --name cts --inputs $(FLOW_DIR)/detail_place.def flow/cts.tcl $(SDC_ALL) \
+cts: spares
+	@$(STAGE) --name cts --inputs $(FLOW_DIR)/spares.def flow/cts.tcl $(PNR_HOOKS) $(SDC_ALL) \
 		--outputs $(FLOW_DIR)/cts.odb --env $(CTS_ENV) -- $(PNR) flow/cts.tcl
 
 export GRT_ADJUSTMENT := 0.25
 export GRT_SETUP_MARGIN := 10
-export GRT_HOLD_MARGIN := 5
+export GRT_HOLD_MARGIN := 0
 # percent of the slew limit kept in hand, against the routed wires to come
 export GRT_SLEW_MARGIN := 15
 GRT_ENV := $(STAGE_ENV) FAST_LIBS HOLD_CELLS GRT_ADJUSTMENT GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_SLEW_MARGIN
 
 .PHONY: global-route
 global-route: cts
-	@$(STAGE) --name global_route --inputs $(FLOW_DIR)/cts.def flow/global_route.tcl $(SDC_ALL) \
+	@$(STAGE) --name global_route --inputs $(FLOW_DIR)/cts.def flow/global_route.tcl $(PNR_HOOKS) $(SDC_ALL) \
 		--outputs $(FLOW_DIR)/global_route.odb --env $(GRT_ENV) -- $(PNR) flow/global_route.tcl
 
 .PHONY: detail-route
 detail-route: global-route
-	@$(STAGE) --name detail_route --inputs $(FLOW_DIR)/global_route.def flow/detail_route.tcl $(SDC_ALL) \
+	@$(STAGE) --name detail_route --inputs $(FLOW_DIR)/global_route.def flow/detail_route.tcl $(PNR_HOOKS) $(SDC_ALL) \
 		--outputs $(FLOW_DIR)/detail_route.odb --env $(GRT_ENV) -- $(PNR) flow/detail_route.tcl
 
 export ECO_SETUP_MARGIN := 5
-# The flow reads hold at the ports about 8 ps above sign-off. With both corners
-# loaded, the port budgets count from one register for both, whose fast-corner
-# latency is 5.5 ps later than that of the register sign-off picks at FF alone.
-# The margin aims at 5 ps or more at sign-off, which the chip's flat timing may take.
-export ECO_HOLD_MARGIN := 13
+# Each corner is timed as sign-off times it. The hold margin is what the chip's
+# flat timing may take from hold inside the block, and what the flow's
+# extraction may read above sign-off's (doc/plan.rst).
+export ECO_HOLD_MARGIN := 7
 export ECO_SLEW_MARGIN := 5
 ECO_ENV := $(STAGE_ENV) FAST_LIBS HOLD_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN
 
+# setup and slew at the slow corner, then hold at the fast one, then the slow one again
 .PHONY: eco
 eco: detail-route
-	@$(STAGE) --name eco --inputs $(FLOW_DIR)/detail_route.def flow/eco.tcl $(SDC_ALL) \
-		--outputs $(FLOW_DIR)/eco.odb --env $(ECO_ENV) -- $(PNR) flow/eco.tcl
+	@$(STAGE) --name eco_setup --inputs $(FLOW_DIR)/detail_route.def flow/eco.tcl $(PNR_HOOKS) $(SDC_ALL) \
+		--outputs $(FLOW_DIR)/eco_setup.odb --env $(ECO_ENV) -- \
+		env ECO_CORNER=slow ECO_FROM=detail_route ECO_TO=eco_setup ECO_CHECK=0 $(PNR) flow/eco.tcl
+	@$(STAGE) --name eco --inputs $(FLOW_DIR)/eco_setup.def flow/eco.tcl $(PNR_HOOKS) $(SDC_ALL) \
+		--outputs $(FLOW_DIR)/eco.odb --env $(ECO_ENV) -- \
+		env ECO_CORNER=fast ECO_FROM=eco_setup ECO_TO=eco ECO_CHECK=0 $(PNR) flow/eco.tcl
+	@$(STAGE) --name eco_check --inputs $(FLOW_DIR)/eco.def flow/eco.tcl $(PNR_HOOKS) $(SDC_ALL) \
+		--env $(ECO_ENV) -- env ECO_CORNER=slow ECO_FROM=eco ECO_TO=eco_check ECO_CHECK=1 $(PNR) flow/eco.tcl
 
 export FILL_CELLS := $(foreach vt,$(VTS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
@@ -246,33 +263,23 @@ SIGNOFF_LOG ?= build/signoff.log
 # release bars and compares with the recorded figures, so it needs a run of its own.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT ?= build/signoff/fqs
-ECO_SIGNOFF_LOG ?= build/signoff_eco.log
-# the own checks on the ECO layout, with the release's scan chains and the patched RTL
-ECO_OWN = FLOW_DIR=$(ECO_DIR) SIGNOFF_OUT=build/signoff/fqs_eco VERIF_DIR=build/verif-eco \
-	SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt IR_MAPS=build/ir_maps_eco/{rail}.png RTL_FILES="$(ECO_RTL_FILES)"
 IR_MAPS ?= build/ir_maps/{rail}.png
 IR_MAP_RUN ?= $(SIGNOFF_OUT)
-OWN_CHECKS := check-slvt check-scan scan-flush-final xcheck ir-maps
+OWN_CHECKS := check-slvt check-cells check-scan check-spares check-abstract scan-flush-final scan-capture-final xcheck ir-maps
 
 # OPEN passes only when every failing item is listed in signoff/pending. The
 # sign-off run and the sub-make sit on separate lines, so that make -n does not
 # start a whole run, and the own checks still run after a failed sign-off.
-# The two runs go one after the other: side by side, in a clean clone on a
-# machine of 47 GB, they ran out of memory and the kernel stopped the second.
 .PHONY: signoff own-checks $(OWN_CHECKS)
-signoff: views power-sources eco-views
-	@echo "signoff: release 1.1, then its ECO, logs in $(SIGNOFF_LOG) and $(ECO_SIGNOFF_LOG)"
+signoff: views power-sources
+	@echo "signoff: log in $(SIGNOFF_LOG)"
 	@signoff run signoff/fqs.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).exit; cat $(SIGNOFF_LOG)
-	@signoff run signoff/fqs_eco.toml $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_LOG) 2>&1; echo $$? > $(ECO_SIGNOFF_LOG).exit; cat $(ECO_SIGNOFF_LOG)
-	@echo "=== own checks of release 1.1"; $(MAKE) --no-print-directory own-checks; own=$$?; \
-	echo "=== own checks of the ECO layout"; $(MAKE) --no-print-directory own-checks $(ECO_OWN) || own=1; \
-	for log in $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG); do \
-		status=$$(cat $$log.exit); verdict=$$(tail -n 1 $$log); \
-		case "$$status:$$verdict" in \
-			"0:SIGNOFF PASS"*|"0:SIGNOFF OPEN"*) echo "signoff: $$verdict";; \
-			*) echo "signoff: FAIL, last line '$$verdict', exit $$status"; own=1;; \
-		esac; \
-	done; exit $$own
+	@echo "=== own checks"; $(MAKE) --no-print-directory own-checks; own=$$?; \
+	status=$$(cat $(SIGNOFF_LOG).exit); verdict=$$(tail -n 1 $(SIGNOFF_LOG)); \
+	case "$$status:$$verdict" in \
+		"0:SIGNOFF PASS"*|"0:SIGNOFF OPEN"*) echo "signoff: $$verdict";; \
+		*) echo "signoff: FAIL, last line '$$verdict', exit $$status"; own=1;; \
+	esac; exit $$own
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -284,67 +291,49 @@ own-checks:
 check-slvt:
 	@python3 scripts/check_slvt.py --def $(FLOW_DIR)/final.def --lef $(FLOW_LEFS)
 
+# limits of release 2.0 against release 1.2's 42,777 cells (doc/plan.rst, Release 2.0)
+MAX_HOLD_CELLS := 300
+MAX_FUNCTION_CELLS := 41577
+
+check-cells:
+	@python3 scripts/check_cells.py --def $(FLOW_DIR)/final.def --lef $(FLOW_LEFS) \
+		--max-hold $(MAX_HOLD_CELLS) --max-cells $(MAX_FUNCTION_CELLS)
+
+check-abstract:
+	python3 scripts/check_abstract.py --lef $(FLOW_DIR)/views/fqs.lef --reference views/eco/fqs.lef
+
 check-scan:
 	@python3 scripts/check_scan.py --chains $(SCAN_CHAINS) --def $(FLOW_DIR)/final.def
+
+check-spares:
+	@python3 scripts/check_spares.py --def $(FLOW_DIR)/final.def --lef $(FLOW_LEFS)
 
 scan-flush-final:
 	@$(MAKE) --no-print-directory -o place scan-flush SCAN_NETLIST=$(FLOW_DIR)/final.v SCAN_WORK=$(VERIF_DIR)/scan-final
 
+# Off-chain flops other than the TAP's are held unknown in capture.
+CAPTURE_WORK ?= $(VERIF_DIR)/capture
+CAPTURE_LOADS ?= 2048
+CAPTURE_UNPRESET_LOADS ?= 8
+
+.PHONY: scan-capture scan-capture-final
+scan-capture: place
+	@python3 scripts/scan_flush.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --work $(CAPTURE_WORK) \
+		--cells $(PLATFORM_DIR)/verilog/stdcell --sources $(wildcard tb/macros/*.sv) tb/fqs_capture_tb.sv \
+		--capture --held u_tap. --plusarg +loads=$(CAPTURE_LOADS) --plusarg +unpreset_loads=$(CAPTURE_UNPRESET_LOADS)
+	@$(call SIM_NETLIST_RUN,$(CAPTURE_WORK)/files.f,$(CAPTURE_WORK)/plusargs.f,fqs_capture_tb,$(CAPTURE_WORK)/capture.log); status=$$?; \
+	grep -E '^(ERROR|CAPTURE|UNKNOWN|OFF CHAIN)' $(CAPTURE_WORK)/capture.log | head -n 60; \
+	if [ $$status -ne 0 ] || ! grep -q '^CAPTURE PASS' $(CAPTURE_WORK)/capture.log; then \
+		echo "scan-capture: failed (exit $$status), log in $(CAPTURE_WORK)/capture.log"; exit 1; \
+	fi
+
+scan-capture-final:
+	@$(MAKE) --no-print-directory -o place scan-capture SCAN_NETLIST=$(FLOW_DIR)/final.v CAPTURE_WORK=$(VERIF_DIR)/capture-final
+
+# release 1.2's drop on each rail plus 0.1 point (doc/plan.rst, Release 2.0)
+IR_LIMITS := VDD=0.77 VSS=0.90
+
 ir-maps:
 	@python3 scripts/ir_map.py --dir $(SIGNOFF_OUT)/ir --rail VDD=$(IR_VOLTS) VSS=0 --supply $(IR_VOLTS) \
-		--out '$(IR_MAPS)' --run '$(IR_MAP_RUN)'
+		--out '$(IR_MAPS)' --run '$(IR_MAP_RUN)' --limit $(IR_LIMITS)
 
-# release 1.2: the STATUS change, made as an ECO on the routed release 1.1 database
-ECO_DIR ?= build/eco
-ECO_TREE := $(ECO_DIR)/tree
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_RTL_FILES = $(addprefix $(ECO_TREE)/,$(RTL_FILES))
-ECO_STAGE := python3 scripts/stage.py --dir $(ECO_DIR)
-
-.PHONY: eco-tree eco-synth
-eco-tree:
-	@python3 scripts/eco_tree.py --tree $(ECO_TREE) $(ECO_PATCHES)
-
-eco-synth: eco-tree
-	@$(ECO_STAGE) --name synth --inputs $(ECO_RTL_FILES) $(SYNTH_SCRIPT) $(SDC_ALL) --outputs $(ECO_DIR)/synth.v \
-		--env $(STAGE_ENV) -- env LIB_FILES="$(FLOW_LIBS)" LEF_FILES="$(FLOW_LEFS)" DONT_USE="$(SYNTH_DONT_USE)" \
-		RTL_FILES="$(ECO_RTL_FILES)" REPORT_DIR=$(ECO_DIR) NETLIST=$(ECO_DIR)/synth.v $(SYNTH) $(SYNTH_SCRIPT)
-
-ECO_REGISTERS := eco/registers.txt
-ECO_START := $(FLOW_DIR)/eco.odb
-
-.PHONY: eco-cells eco-layout
-eco-cells: eco-synth synth
-	@python3 scripts/eco_cells.py --netlist $(ECO_DIR)/synth.v --record $(ECO_DIR)/registers.txt \
-		--released-record $(FLOW_DIR)/registers.txt --registers $(ECO_REGISTERS) --lef $(FLOW_LEFS) --out $(ECO_DIR)/cells.tcl
-
-eco-layout: eco-cells eco
-	@$(ECO_STAGE) --name eco --inputs $(FLOW_DIR)/eco.def $(ECO_DIR)/cells.tcl flow/eco_patch.tcl $(SDC_ALL) \
-		--outputs $(ECO_DIR)/eco.odb --env $(ECO_ENV) -- env RUN_DIR=$(ECO_DIR) ECO_START=$(ECO_START) \
-		ECO_CELLS=$(ECO_DIR)/cells.tcl $(PNR) flow/eco_patch.tcl
-
-.PHONY: eco-fill eco-gds eco-views
-eco-fill: eco-layout
-	@$(ECO_STAGE) --name fill --inputs $(ECO_DIR)/eco.def flow/fill.tcl \
-		--outputs $(ECO_DIR)/final.odb $(ECO_DIR)/final.def --env $(STAGE_ENV) FILL_CELLS -- \
-		env RUN_DIR=$(ECO_DIR) $(PNR) flow/fill.tcl
-
-eco-gds: eco-fill
-	@$(ECO_STAGE) --name gds --inputs $(ECO_DIR)/final.def flow/gds.py $(GDS_CELLS) --outputs $(ECO_DIR)/final.gds \
-		--env FLOW_LEFS -- klayout -zz -r flow/gds.py -rd def_file=$(ECO_DIR)/final.def -rd gds_out=$(ECO_DIR)/final.gds \
-		-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(FLOW_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
-		-rd allow_empty="$(GDS_ALLOW_EMPTY)"
-
-eco-views: eco-gds
-	@$(ECO_STAGE) --name views_slow --inputs $(ECO_DIR)/final.def flow/views.tcl $(SDC_ALL) \
-		--outputs $(ECO_DIR)/views/$(DESIGN_TOP)_slow.lib $(ECO_DIR)/views/$(DESIGN_TOP).lef \
-		--env $(STAGE_ENV) -- env RUN_DIR=$(ECO_DIR) VIEW_CORNER=slow VIEW_LIBS="$(FLOW_LIBS)" $(PNR) flow/views.tcl
-	@$(ECO_STAGE) --name views_fast --inputs $(ECO_DIR)/final.def flow/views.tcl $(SDC_ALL) \
-		--outputs $(ECO_DIR)/views/$(DESIGN_TOP)_fast.lib \
-		--env $(STAGE_ENV) FAST_LIBS -- env RUN_DIR=$(ECO_DIR) VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS)" $(PNR) flow/views.tcl
-	@for mode in $(MODES); do \
-		$(ECO_STAGE) --name views_sdc_$$mode --inputs $(ECO_DIR)/final.def flow/views_sdc.tcl $(SDC_ALL) \
-			--outputs $(ECO_DIR)/views/$(DESIGN_TOP)_$$mode.sdc --env $(STAGE_ENV) -- \
-			env RUN_DIR=$(ECO_DIR) VIEW_MODE=$$mode VIEW_SDC=constraints/fqs_$$mode.sdc $(PNR) flow/views_sdc.tcl || exit 1; \
-	done
-	cp $(ECO_DIR)/final.gds $(ECO_DIR)/views/$(DESIGN_TOP).gds

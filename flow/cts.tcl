@@ -5,10 +5,11 @@ foreach lib $env(FLOW_LIBS) {
 foreach lib $env(FAST_LIBS) {
     read_liberty -corner fast $lib
 }
-read_db $env(RUN_DIR)/detail_place.odb
+read_db $env(RUN_DIR)/spares.odb
 read_sdc $env(SDC_FILE)
 source $env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $env(THREADS)
+source $env(PNR_HOOKS)
 
 set_dont_use $env(DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -135,7 +136,7 @@ foreach term [$block getBTerms] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     set pins [$net getITerms]
     if {![llength $pins]} continue
-    set single [expr {[llength $pins] == 1 && [regexp {^BUF} [[[[lindex $pins 0] getInst] getMaster] getName]]}]
+    set single [expr {[llength $pins] == 1 && [regexp {^(BUF|HB)} [[[[lindex $pins 0] getInst] getMaster] getName]]}]
     if {!$single} {
         set cell [expr {[$net getSigType] eq "CLOCK" ? [lindex $env(CTS_BUFFERS) end] : $env(PORT_BUFFER)}]
         insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer -net_name port_net
@@ -148,11 +149,15 @@ puts "cts: $restored port buffers restored"
 global_connect
 
 # constraints again, with port delays against the tree's mean arrival
+# The reference register is picked from the arrivals at hand, so the wires
+# are estimated first, as sign-off reads its parasitics before the constraints.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $env(SDC_FILE)
 set_propagated_clock [all_clocks]
-
 estimate_parasitics -placement
+
 report_clock_skew > $env(RUN_DIR)/cts_skew.rpt
 report_clock_latency >> $env(RUN_DIR)/cts_skew.rpt
 report_cts -out_file $env(RUN_DIR)/cts_tree.rpt
@@ -165,7 +170,7 @@ repair_design
 repair_timing -setup -setup_margin $env(CTS_SETUP_MARGIN)
 # Hold repair may use the delay cells, which are barred as general buffers.
 unset_dont_use [get_lib_cells $env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $env(CTS_HOLD_MARGIN)
+repair_hold $env(CTS_HOLD_MARGIN)
 set_dont_use [get_lib_cells $env(HOLD_CELLS)]
 
 # clock buffers apart

@@ -14,6 +14,23 @@ buffer_ports
 foreach port {scan_en test_mode} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
+
+# port buffers of the clk data inputs
+# An input counts from the early clock of the reference register and is
+# caught on the late clock of its own, so each of these paths needs about
+# 25 ps more at FF. Its port buffer is a delay cell instead of hold cells behind it.
+set delayed 0
+foreach port [get_ports $env(PORT_HOLD_INPUTS)] {
+    set net [[ord::get_db_block] findNet [get_name $port]]
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        $inst swapMaster [[ord::get_db] findMaster $env(PORT_HOLD_BUFFER)]
+        set_dont_touch [get_cells [$inst getName]]
+        incr delayed
+    }
+}
+puts "detail place: $delayed input port buffers are $env(PORT_HOLD_BUFFER)"
 # scan_en and test_mode sit under case analysis in the functional constraints and
 # would keep their whole fan-out unbuffered without -case_ports.
 repair_design -case_ports

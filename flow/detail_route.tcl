@@ -11,6 +11,7 @@ read_sdc $env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $env(THREADS)
+source $env(PNR_HOOKS)
 
 set drc_report $env(RUN_DIR)/detail_route_drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
@@ -54,7 +55,9 @@ write_db $env(RUN_DIR)/detail_route.odb
 write_def $env(RUN_DIR)/detail_route.def
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+extract_routed $env(PLATFORM_DIR)/rcx_patterns.rules
+read_sdc $env(SDC_FILE)
+set_propagated_clock [all_clocks]
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

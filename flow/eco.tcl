@@ -1,16 +1,14 @@
-define_corners slow fast
-foreach lib $env(FLOW_LIBS) {
-    read_liberty -corner slow $lib
+# Sign-off times one corner at a time, and the reference register of the port
+# budgets is picked anew at each. This stage therefore loads one corner: the
+# slow one to repair setup and slew, the fast one to repair hold.
+set corner $env(ECO_CORNER)
+foreach lib [expr {$corner eq "slow" ? $env(FLOW_LIBS) : $env(FAST_LIBS)}] {
+    read_liberty $lib
 }
-foreach lib $env(FAST_LIBS) {
-    read_liberty -corner fast $lib
-}
-read_db $env(RUN_DIR)/detail_route.odb
-set ::clock_tree_built 1
-read_sdc $env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_db $env(RUN_DIR)/$env(ECO_FROM).odb
 source $env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $env(THREADS)
+source $env(PNR_HOOKS)
 
 set_dont_use $env(DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -19,8 +17,17 @@ set block [ord::get_db_block]
 set rules $env(PLATFORM_DIR)/rcx_patterns.rules
 
 proc report_slack {stage} {
-    puts [format "eco %s: setup %.2f ps, hold %.2f ps, setup tns %.2f ps" $stage \
+    puts [format "eco %s %s: setup %.2f ps, hold %.2f ps, setup tns %.2f ps" $::corner $stage \
         [sta::worst_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -max]]
+}
+
+# The port budgets are read after extraction, so the reference register is
+# picked on the routed wires, as sign-off picks it.
+proc extract_and_constrain {rules} {
+    extract_routed $rules
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
 }
 
 # Each net is known by its pins and the cells' masters, places and orientations.
@@ -43,19 +50,38 @@ proc net_marks {block} {
     return $marks
 }
 
-extract_parasitics -ext_model_file $rules -for_timing
+proc slew_misses {} {
+    # slew is judged with scan_en and test_mode free, as sign-off does in shift mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set misses [sta::max_slew_violation_count]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    return $misses
+}
+
+extract_and_constrain $rules
 report_slack routed
-set setup_short [expr {[sta::worst_slack -max] < $env(ECO_SETUP_MARGIN)}]
+set setup_short 0
+set hold_short 0
+set slew_short 0
+if {$corner eq "slow"} {
+    set setup_short [expr {[sta::worst_slack -max] < $env(ECO_SETUP_MARGIN)}]
+    set slew_short [expr {[slew_misses] > 0}]
+}
 set hold_short [expr {[sta::worst_slack -min] < $env(ECO_HOLD_MARGIN)}]
-# Slew is judged with scan_en and test_mode free, as sign-off does in shift mode.
-unset_case_analysis [get_ports {scan_en test_mode}]
-set slew_misses [sta::max_slew_violation_count]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-set slew_short [expr {$slew_misses > 0}]
-puts "eco routed: $slew_misses pins over their slew limit with the test inputs free"
+if {$env(ECO_CHECK)} {
+    # check only: the repaired layout at this corner
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    if {$setup < $env(ECO_SETUP_MARGIN) || $hold < 0} {
+        error [format "eco check at the %s corner: setup %.2f ps, hold %.2f ps" $corner $setup $hold]
+    }
+    set setup_short 0
+    set hold_short 0
+    set slew_short 0
+}
 
 if {!$setup_short && !$hold_short && !$slew_short} {
-    puts "eco: no end misses its margin, the layout stays as routed"
+    puts "eco $corner: no end misses its margin, the layout stays as it is"
 } else {
     set before [net_marks $block]
 
@@ -80,7 +106,7 @@ if {!$setup_short && !$hold_short && !$slew_short} {
     if {$hold_short} {
         # Hold repair may use the delay cells, which are barred as general buffers.
         unset_dont_use [get_lib_cells $env(HOLD_CELLS)]
-        repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN)
+        repair_hold $env(ECO_HOLD_MARGIN)
         set_dont_use [get_lib_cells $env(HOLD_CELLS)]
     }
     foreach inst $locked {
@@ -98,29 +124,32 @@ if {!$setup_short && !$hold_short && !$slew_short} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         incr rerouted
     }
-    puts "eco: $rerouted nets routed again"
+    puts "eco $corner: $rerouted nets routed again"
     global_route -end_incremental
-    detailed_route -output_drc $env(RUN_DIR)/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    detailed_route -output_drc $env(RUN_DIR)/$env(ECO_TO)_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
-    extract_parasitics -ext_model_file $rules -for_timing
+    extract_and_constrain $rules
     report_slack repaired
 }
 
-unset_case_analysis [get_ports {scan_en test_mode}]
-set slew_misses [sta::max_slew_violation_count]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-if {$slew_misses} {
-    error "$slew_misses pins are over their slew limit with the test inputs free"
+if {$corner eq "slow" && [slew_misses]} {
+    error "[slew_misses] pins are over their slew limit with the test inputs free"
 }
 
+set reports $env(RUN_DIR)/$env(ECO_TO)
 report_design_area
 report_tns
-report_checks -path_delay max -group_path_count 10 -format end > $env(RUN_DIR)/eco_ends.rpt
-report_checks -path_delay min -group_path_count 10 -format end >> $env(RUN_DIR)/eco_ends.rpt
-report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} > $env(RUN_DIR)/eco_paths.rpt
-report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} >> $env(RUN_DIR)/eco_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $env(RUN_DIR)/eco_electrical.rpt
-report_clock_skew > $env(RUN_DIR)/eco_skew.rpt
+report_checks -path_delay max -group_path_count 10 -format end > ${reports}_ends.rpt
+report_checks -path_delay min -group_path_count 10 -format end >> ${reports}_ends.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} > ${reports}_paths.rpt
+report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} >> ${reports}_paths.rpt
+# the port paths, to set beside sign-off's
+report_checks -path_delay min -from [all_inputs] -group_path_count 10 -format end > ${reports}_ports.rpt
+report_checks -path_delay max -from [all_inputs] -group_path_count 10 -format end >> ${reports}_ports.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > ${reports}_electrical.rpt
+report_clock_skew > ${reports}_skew.rpt
 
-write_db $env(RUN_DIR)/eco.odb
-write_def $env(RUN_DIR)/eco.def
+if {!$env(ECO_CHECK)} {
+    write_db $env(RUN_DIR)/$env(ECO_TO).odb
+    write_def $env(RUN_DIR)/$env(ECO_TO).def
+}

@@ -11,6 +11,7 @@ read_sdc $env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $env(THREADS)
+source $env(PNR_HOOKS)
 
 set_dont_use $env(DONT_USE)
 # M8 and M9 carry the supply alone.
@@ -19,6 +20,10 @@ set_global_routing_layer_adjustment M2-M7 $env(GRT_ADJUSTMENT)
 
 # first routes
 global_route -congestion_report_file $env(RUN_DIR)/global_route_congestion.rpt -congestion_iterations 50
+estimate_parasitics -global_routing
+# port budgets against the reference register on routed estimates
+read_sdc $env(SDC_FILE)
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -36,7 +41,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $env(GRT_SETUP_MARGIN)
 # Hold repair may use the delay cells, which are barred as general buffers.
 unset_dont_use [get_lib_cells $env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $env(GRT_HOLD_MARGIN)
+repair_hold $env(GRT_HOLD_MARGIN)
 set_dont_use [get_lib_cells $env(HOLD_CELLS)]
 detailed_placement
 check_placement

@@ -180,10 +180,16 @@ def main():
     parser.add_argument("--scale", nargs=2, type=float, metavar=("LOW_MV", "HIGH_MV"),
                         help="fixed colour scale, so that maps of two runs compare")
     parser.add_argument("--peaks", type=int, default=0, help="list this many local peaks of each rail")
+    parser.add_argument("--limit", nargs="*", default=[], metavar="NET=PCT", help="largest drop of a rail, in percent")
     args = parser.parse_args()
+    limits = {}
+    for entry in args.limit:
+        rail, _, share = entry.partition("=")
+        limits[rail] = float(share)
     scale = tuple(value / 1e3 for value in args.scale) if args.scale else None
 
     failures = []
+    over = []
     for entry in args.rail:
         rail, _, volts = entry.partition("=")
         try:
@@ -205,14 +211,19 @@ def main():
             failures.append(rail)
             continue
         print(f"ir_map: {rail}: {figure}, {len(values)} pins, map in {out}")
+        if rail in limits and 100 * drop / args.supply > limits[rail]:
+            print(f"ir_map: {rail}: {100 * drop / args.supply:.2f}% is over the limit of {limits[rail]:g}%")
+            over.append(rail)
         for drop, px, py, surround in peaks(values, args.bin, args.peaks):
             print(f"ir_map: {rail}: peak {1e3 * drop:.2f} mV ({100 * drop / args.supply:.2f}%) at ({px:.0f}, {py:.0f}),"
                   f" ring 10 to 20 um around it {1e3 * surround:.2f} mV")
 
-    if failures:
-        print(f"ir_map: FAIL, no map of {' '.join(failures)}")
+    if failures or over:
+        reasons = [f"no map of {' '.join(failures)}"] if failures else []
+        reasons += [f"{' '.join(over)} over the limit"] if over else []
+        print(f"ir_map: FAIL, {', '.join(reasons)}")
         sys.exit(1)
-    print(f"ir_map: PASS, {len(args.rail)} maps")
+    print(f"ir_map: PASS, {len(args.rail)} maps" + (f", within {' '.join(args.limit)}" if args.limit else ""))
 
 
 if __name__ == "__main__":

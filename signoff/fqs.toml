@@ -134,3 +134,29 @@ built = "$flow/views/fqs_slow.lib"
 [[rebuilt]]
 committed = "views/fqs_fast.lib"
 built = "$flow/views/fqs_fast.lib"
+
+# release 2.0 against release 1.2 (doc/plan.rst, Release 2.0)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.050
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "power_mw"
+max = 63.7
+
+# worst rail, 1.2's VSS drop of 0.80% plus 0.1 point; VDD is held by the IR maps
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.90
+
+[[goal]]
+figure = "lines_percent"
+min = 99.0
+
+[[goal]]
+figure = "branches_percent"
+min = 99.4
