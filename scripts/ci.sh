@@ -51,11 +51,13 @@ step "four-state check fails without the deq_valid reset" tests/cases/xcheck_deq
 step "SLVT check fails on a 30% share" tests/cases/slvt_share_over/run.sh
 step "scan check fails on 33 chains and a 401-flop chain" tests/cases/scan_chain_limits/run.sh
 step "IR map fails on a missing or empty rail" tests/cases/ir_map_empty_rail/run.sh
+step "IR map fails on a rail over its limit" tests/cases/ir_rail_over_limit/run.sh
 step "memory-test fault run fails on one memory's lost fail flag" tests/cases/mbist_single_fault/run.sh
-step "ECO: patched copy, its synthesis and the cones it adds" make eco-cells
-step "sign-off of the ECO: lock, design, bench" signoff_only lock,design,bench eco signoff/fqs_eco.toml
-step "ECO cone extraction fails on an unlisted new register" tests/cases/eco_cells_unlisted/run.sh
-step "ECO bench fails on the released RTL" tests/cases/eco_bench_released_rtl/run.sh
+step "bench fails without STATUS bit 2" tests/cases/status_evicting_missing/run.sh
+step "abstract check fails on a moved pin and a changed obstruction" tests/cases/abstract_pin_moved/run.sh
+step "spare cell check fails with a group removed" tests/cases/spare_distance/run.sh
+step "cell count check fails on too many hold or standard cells" tests/cases/cell_counts_over/run.sh
+step "capture check fails on a synchronizer stage off its chain" tests/cases/scan_capture_unknown/run.sh
 
 echo
 for name in "${failures[@]}"; do

@@ -1,21 +1,20 @@
 #!/usr/bin/env bash
-# The bench patch of release 1.2 is applied to the released RTL, which has no
-# STATUS bit 2. Every run that reads STATUS with the pool at its threshold
+# Release 1.1's APB unit, which has no STATUS bit 2, is put back into a copy of
+# the tree. Every bench run that reads STATUS with the pool at its threshold
 # must then fail on bit 2, and the runs that never see it set must pass.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
-work=build/verif-cases/eco_bench_released_rtl
+case_dir=tests/cases/status_evicting_missing
+work=build/verif-cases/status_evicting_missing
 
 rm -rf "$work"
-mkdir -p "$work"
-if ! python3 scripts/eco_tree.py --tree "$work/tree" eco/bench.patch; then
-    echo "eco_bench_released_rtl: the bench patch does not apply"
-    echo "eco_bench_released_rtl: 0 passed, 1 failed"
+mkdir -p "$work/tree"
+cp -r design.json rtl tb model signoff "$work/tree/"
+if ! patch -d "$work/tree" -p1 --quiet < "$case_dir/no_evicting.patch"; then
+    echo "status_evicting_missing: the patch does not apply"
+    echo "status_evicting_missing: 0 passed, 1 failed"
     exit 1
 fi
-cp -r signoff "$work/tree/"
-# the copy's design.json names its files from the project's root
-sed -i "s#$work/tree/##g" "$work/tree/design.json"
 
 output=$(cd "$work/tree" && signoff run signoff/fqs.toml --only bench --out ../signoff 2>&1)
 status=$?
@@ -40,8 +39,8 @@ other_errors=$(grep -h '^ERROR' "$logs"/run.*.log 2>/dev/null | grep -vc 'EVICTI
 
 if [ "$status" -ne 0 ] && [ "$wrong" -eq 0 ] && [ "$runs" -eq 12 ] && [ "$passed_runs" -eq 5 ] \
     && [ "$other_errors" -eq 0 ]; then
-    echo "eco_bench_released_rtl: 1 passed, 0 failed"
+    echo "status_evicting_missing: 1 passed, 0 failed"
 else
-    echo "eco_bench_released_rtl: 0 passed, 1 failed ($failed_runs of 7 expected runs failed, $passed_runs passed, $other_errors other errors)"
+    echo "status_evicting_missing: 0 passed, 1 failed ($failed_runs of 7 expected runs failed, $passed_runs passed, $other_errors other errors)"
     exit 1
 fi
