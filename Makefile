@@ -95,8 +95,9 @@ ir: place power-sources
 		--env $(STAGE_ENV) -- env IR_LIBS="$(IR_LIBS)" IR_VOLTS=$(IR_VOLTS) $(PNR) flow/ir_estimate.tcl
 	@grep -E 'ir estimate|Net  |Percentage drop' $(FLOW_DIR)/ir.log
 
-picture: place
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/detail_place.def PICTURE_PNG=$(FLOW_DIR)/detail_place.png \
+# the placed layout with its spare cells, which doc/layout.png is a copy of
+picture: spares
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/spares.def PICTURE_PNG=$(FLOW_DIR)/spares.png \
 		openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
 # landing checks, as run by continuous integration
