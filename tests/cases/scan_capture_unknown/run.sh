@@ -3,7 +3,7 @@
 # of the stitched netlist, as in release 1.2, where it was on no chain. The
 # capture check must then fail, and only on u_apb.prdata_reg[2], which reads
 # that stage through the STATUS select. The netlist and chain list come from
-# FLOW_DIR, which must hold the stitched layout.
+# FLOW_DIR, whose placement is brought up to date first.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 case_dir=tests/cases/scan_capture_unknown
@@ -12,6 +12,8 @@ work="${CASE_WORK:-build/verif-cases/scan_capture_unknown}"
 source_flop='u_apb.u_sync_evicting.sync_stage2$_DFF_P_'
 capture_flop='u_apb.prdata_reg\[2\]$_DFFE_PP_'
 
+# the stitch runs after global placement, where continuous integration stops
+make --no-print-directory place FLOW_DIR="$flow_dir" > "$flow_dir/scan_capture_unknown_place.log" 2>&1
 if [ ! -f "$flow_dir/scan_chains.txt" ] || [ ! -f "$flow_dir/scan_stitch.v" ]; then
     echo "scan_capture_unknown: no stitched layout in $flow_dir"
     echo "scan_capture_unknown: 0 passed, 1 failed"
