@@ -395,8 +395,9 @@ are the faults found, each with the decision taken.
      - medium
      - Chains are not stitched again by clock-gate branch. The hold repair
        takes only ends that miss the margin, which left 179 hold cells in the
-       trial on release 1.1's netlist, 155 on chain hops and none on memory
-       inputs. The run record counts hold cells by class.
+       trial on release 1.1's netlist (161 on chain hops, 17 on enqueue
+       inputs, none on memory inputs) and 249 on release 2.0's layout (139
+       and 110). The run record counts hold cells by class.
      - run record (hold cells by class)
    * - S7
      - Design repair can swap a delay-cell port buffer for a stronger buffer

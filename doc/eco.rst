@@ -1,6 +1,10 @@
 Release 1.2 change
 ==================
 
+This document describes release 1.2 as tagged ``v1.2``. The patches, make
+targets, scripts and sign-off configuration that it names stand in that tag;
+release 2.0 holds the change in its RTL and left them out.
+
 Release 1.2 adds ``STATUS`` bit 2 (``EVICTING``) to release 1.1, so that
 firmware can see that the pool is at its threshold without a counter read
 and its handshake. The bit is specified in doc/interface.rst (Registers). The

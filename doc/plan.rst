@@ -7,8 +7,10 @@ behaviour at the ports and registers is specified in doc/interface.rst. This
 document gives the structure that implements it, the floorplan and clocking,
 and the sizes and margins they are derived from. Figures name the run that
 produced them, and the runs are recorded in runs/. It describes release
-1.1. Release 1.2 adds ``STATUS`` bit 2 as an ECO on the routed database of
-release 1.1, planned in doc/eco.rst.
+2.0, which implements the block again from RTL that holds ``STATUS`` bit 2.
+Release 1.2 had added that bit as an ECO on the routed database of release
+1.1 (doc/eco.rst), and release 2.0 keeps release 1.2's outline, pins and
+macro placement.
 
 Units
 -----
@@ -142,11 +144,56 @@ The modes are ``func``, ``shift`` (``test_mode`` and ``scan_en`` at 1),
 its own SDC under constraints/. Crossings between the clocks keep a bound of
 set_max_delay with -ignore_clock_latency and no hold check.
 
-The flow's ECO stage repairs setup below 5 ps and hold below 13 ps, timed
-on its own extraction with both corners loaded. The hold margin is the 8 ps
-by which the flow's hold reading at the ports exceeded the sign-off's on the
-release 1.0 layout, plus 5 ps for the chip's flat timing, which can read
-hold a few picoseconds worse than the block alone (runs/hold_margin.rst).
+Hold at the ports
+-----------------
+
+Port budgets count from the clock arrival of the register nearest the mean
+arrival of the clock's registers, which the sign-off helper picks in each
+timing session from the arrivals it sees. Sign-off reads its parasitics
+before the constraints and loads one corner a session. Every stage of the
+flow therefore reads the constraints after it has estimated or extracted
+its wires, and the last stage of the flow (``eco``) works one corner at a
+time on the extracted routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Corner
+     - Work
+   * - ``eco_setup``
+     - slow
+     - repairs setup below 5 ps, slew, and hold below the hold margin
+   * - ``eco``
+     - fast
+     - repairs hold below the hold margin
+   * - ``eco_check``
+     - slow
+     - stops the flow if setup is under 5 ps or hold under 0 after the hold
+       repair
+
+Hold repair in every stage takes only the ends that miss its margin. The
+clock tree and global routing stages repair only real misses (margin 0) on
+estimated wires, because the reference register they see with both corners
+loaded is not sign-off's.
+
+The hold margin of the last stage is 7 ps: 5 ps that the chip's flat timing
+may read below the block's own (4 to 6 ps were seen in a flat top of this
+kit), and 2 ps by which the flow's extraction read hold on the enqueue port
+paths of release 1.1 above sign-off's parasitics with the same reference
+register (2.2 ps on the worst of five paths).
+
+An enqueue input counts from the early clock of the reference register and
+is caught on the late clock of its own register. At FF that takes about 7 ps
+on each side (the 5% derate of a 140 ps latency), with 8 ps of uncertainty and
+about 3 ps of hold time, against the 12 ps of a BUFx2 port buffer, so every
+such path needs about 13 ps more at zero skew and 20 ps more with the 7 ps
+margin. The port buffer of every ``clk`` data input (``enq_valid``,
+``enq_hdr``, ``enq_desc`` and ``scan_in[0]`` to ``scan_in[30]``) is
+therefore the delay cell HB4xp67 (about 38 ps at FF and 75 ps at SS),
+dont_touch so that no repair resizes it. Setup on these inputs keeps about
+500 ps at SS. ``deq_grant`` fans out to several registers and keeps a
+regular buffer.
 
 Each reset port asserts asynchronously and is released by a reset
 synchronizer in its own domain. Every other flop has a synchronous reset,
@@ -199,6 +246,19 @@ netlist and records its figures in floorplan.rpt. It gives a core of 151.3
 by 227.1 um and a die of 153.5 by 229.2 um (35,179 um2). At global
 placement the utilization is 54.0%, because the port buffers (358 um2) are
 added with the pins.
+
+Release 2.0 keeps release 1.2's outline, so that the chip's floorplan and
+the block's abstract do not change: a core of 151.308 by 227.070 um and a die
+of 153.468 by 229.230 um. Its netlist (32,488 cells after synthesis, 4,331
+um2 of standard cells by their LEF sizes, against 33,474 cells and 4,365 um2
+in release 1.1) would size a core of 151.200 by 226.800 um alone, so the
+planned utilization in the kept outline is 52.9%. The floorplan script still
+sizes the netlist and records both figures in floorplan.rpt. Every pin is
+placed at the position, layer and shape that release 1.2's abstract
+(views/eco/fqs.lef) gives it, and the floorplan stops if a port has no pin
+there or the abstract has one that the design lacks. ``make check-abstract``
+compares the new abstract with release 1.2's and allows no difference in
+size, pins or obstructions.
 
 Each region must then hold its own cells at the end of the flow below a
 density ceiling of 60%. In run outline-53 the global router met the capacity
@@ -287,8 +347,65 @@ Test
 Flops are swapped for scan flops after the floorplan and stitched by
 location after global placement. ``scan_en`` gets a buffer tree. ASAP7's
 scan flop has only an inverted output, so every chain records its
-inversion. The MBIST runs March C- over all twelve macros in parallel, 2,564
-cycles from start to end, and is started and read through the TAP.
+inversion. Every flop is on a chain except the TAP flops, the two reset
+synchronizers and the spare flops, which have every input tied and drive
+nothing. Other synchronizers are on the chains, the three registers of
+``STATUS`` bit 2 among them (``u_apb.evicting`` on a ``clk`` chain, the two
+stages of ``u_apb.u_sync_evicting`` on chain 31), and no chain ends on a
+synchronizer's first stage. The MBIST runs March C- over all twelve macros in
+parallel, 2,564 cycles from start to end, and is started and read through the
+TAP.
+
+Two simulations of the final netlist check scan. The flush shifts a
+pseudo-random stream through every chain. The capture check holds
+``test_mode`` at 1, ``trst_n`` at 0 and the resets released, shifts a
+pseudo-random pattern into all 32 chains with random values on the
+functional inputs, drops ``scan_en`` for one ``clk`` pulse followed by one
+``pclk`` pulse, and unloads while the next load goes in. It fails on any
+unknown bit shifted out, and names the chain, the position and the flop.
+Every flop on no chain other than the TAP's is held unknown through capture,
+so the bypass of the reset synchronizers is checked as well. The APB address
+steps through the register map from load to load, and 2,048 loads are run,
+because the read of a single ``STATUS`` bit comes about once in 300 loads.
+The memories are preset to 0 once the first load is in, the state that
+March C- leaves, since shifting writes them with enables from the chains.
+Without the preset they add unknown captures in the first loads, which the
+check counts and reports.
+
+Spare cells
+-----------
+
+Spare cells let a late change be made in the metal layers alone. Release
+1.2's change took 64 cells: a 10-bit comparator (20 gates of XNOR, AOI and
+OAI kind), three flops, multiplexer and AOI logic, two inverters and
+buffers. A group therefore holds two SDFHx1 scan flops, two INVx2, one each
+of BUFx2, NAND2x1, NOR2x1, XNOR2x1, XOR2x1, AOI22x1, OAI22x1 and AO22x1, and
+one TIELOx1, all RVT, so five or six neighbouring groups can take a change
+of that size. A spare inverter on the tie net gives a constant one, so no
+TIEHI cell is placed. Every input of a group, the flops' D, SI, SE and CLK
+included, is tied to its TIELO, and every output is left open. The spare
+flops are therefore on no scan chain and no clock tree. Instances and tie
+nets are named ``spare_gNN_*``, and every figure counts them apart from the
+function's cells.
+
+flow/spares.tcl places the groups after detailed placement, in free sites
+found by query of the rows, the placed cells, the blockages and the 2 um
+macro keep-outs. No standard cell of the final layout may lie more than 30
+um (Manhattan, from its centre to the mean of the group's cell centres) from
+the nearest group. The clock tree, repair and legalization still add and
+move cells after this stage, so the script covers every free site of the
+standard-cell area, within 28 um of a group and within 24 um in the control
+area below the cluster, where the APB, DRR and eviction logic lies and late
+changes land. Groups are chosen from a 3 um grid of places with free room, by
+a greedy cover refined in 1,500 rounds with a fixed seed. The two edge strips
+and the three pin channels are 168 um tall and need three to five groups
+each whatever their cell count, the control area needs 13 and the
+descriptor column two, so the block holds 35 groups of 13 cells: 455 cells,
+1.2% of its standard cells, above the 1% aimed at because of the 30 um rule.
+The spare cells are fixed, and the gates, tie cells and tie nets are
+dont_touch. The flops are left free, since the clock tree builder stops on a
+dont_touch flop. ``make check-spares`` measures the rule on the final layout
+and fails on an untied input or a loaded output.
 
 Verification
 ------------
@@ -307,3 +424,8 @@ The RTL is frozen at commit 1e26c69. Synthesis of it gives 33,474 cells
 and 3:2 the netlist entering placement gives a core of 151.3 by 227.1 um and
 a die of 153.5 by 229.2 um. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded in runs/.
+
+Release 2.0's RTL is that RTL with ``STATUS`` bit 2 (commit d7ae462), whose
+reason is the change request of release 1.2 (review rows E1 to E9 in
+doc/design_review.rst). Synthesis of it gives 32,488 cells (6,040 registers)
+and 17,265 um2 with the macros.

@@ -22,3 +22,9 @@ eco-first,views,sign-off extraction,56.3,0.0,13.1,0,0,0,18772,eco_1.2.rst
 record-1.2,views,sign-off extraction,56.3,0.0,13.1,0,0,0,18772,eco_1.2.rst
 release-1.2-oom,views,sign-off extraction,,,,,,,,signoff_1.2.rst
 release-1.2,views,sign-off extraction,56.3,0.0,13.1,0,0,0,18772,signoff_1.2.rst
+hold-trial-1,eco,flow extraction one corner a session,38.1,0.0,7.0,,0,,,port_hold.rst
+hold-trial-2,eco,flow extraction one corner a session,-24.4,-47.5,8.6,,0,,,port_hold.rst
+hold-trial-3,eco,flow extraction one corner a session,43.5,0.0,5.1,,0,,,port_hold.rst
+flow-2.0,views,flow extraction one corner a session,38.5,0.0,7.0,0,0,0,18800,respin_2.0.rst
+signoff-slack-2.0,views,sign-off extraction,62.6,0.0,6.5,,,,,respin_2.0.rst
+record-2.0,views,sign-off extraction,62.6,0.0,6.5,0,0,0,18800,respin_2.0.rst

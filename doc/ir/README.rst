@@ -6,20 +6,21 @@ voltage files of the sign-off IR check, drawn by scripts/ir_map.py on one
 colour scale (0 to 13 mV) with the worst pin of each 2 um bin. The
 "before" maps are run ir-start-53, the sign-off IR check on the first
 closed layout of the 53% outline. The "after" maps are the IR check of run
-record-1.2, the whole sign-off run of the release 1.2 layout, which is the
-delivered one: release 1.1 with the ECO of doc/eco.rst. They were drawn
-with::
+record-1.2, the whole sign-off run of release 1.2's layout (release 1.1 with
+the ECO of doc/eco.rst). The "2.0" maps are the IR check of run record-2.0,
+the whole sign-off run of release 2.0's layout, which is the delivered one.
+They were drawn with::
 
-   python3 scripts/ir_map.py --dir build/signoff/fqs_eco/ir --rail VDD=0.7 VSS=0 \
-      --supply 0.7 --out 'doc/ir/{rail}_after.png' --run record-1.2 --scale 0 13 --peaks 4
+   python3 scripts/ir_map.py --dir build/signoff/fqs/ir --rail VDD=0.7 VSS=0 \
+      --supply 0.7 --out 'doc/ir/{rail}_2.0.png' --run record-2.0 --scale 0 13 --peaks 4
 
-and the figures of each place below were read from the same files by
-scripts/ir_places.py. The changes between the before and after layouts and
-the attempts that led to them are in runs/ir_hot_spots.rst. That work
-ended on release 1.0. Release 1.1 added 1,498 delay cells for hold and
-release 1.2 64 cells of the ECO; neither moved the worst drop of a rail by
-more than 0.01 mV, and the places below by at most 0.07 mV from the
-release 1.0 maps that stood here before.
+(the "after" maps the same way from release 1.2's run), and the figures of
+each place below were read from the same files by scripts/ir_places.py. The
+changes between the before and after layouts and the attempts that led to
+them are in runs/ir_hot_spots.rst. Release 2.0 keeps the grid, the bumps
+and the macro placement, and has about 3,000 fewer hold cells than release
+1.2, with delay cells as the port buffers of the enqueue inputs and spare
+cells that draw leakage only.
 
 The limit is 3% of 0.7 V at 1.25 times the virus power, which is 2.4% at
 the virus power. Static drop scales with current, so the figures at 1.25
@@ -32,52 +33,52 @@ times are the measured ones times 1.25.
      - Rail
      - Before
      - After
-     - Change
+     - 2.0
    * - worst of the rail
      - VDD
      - 11.98 mV, 1.71% (2.14% at 1.25 times)
      - 4.71 mV, 0.67% (0.84% at 1.25 times)
-     - -61%
+     - 4.65 mV, 0.66% (0.83% at 1.25 times)
    * - worst of the rail
      - VSS
      - 12.41 mV, 1.77% (2.22% at 1.25 times)
      - 5.58 mV, 0.80% (1.00% at 1.25 times)
-     - -55%
+     - 5.38 mV, 0.77% (0.96% at 1.25 times)
    * - west strip, enqueue register
      - VDD
      - 11.98 mV
      - 4.45 mV
-     - -63%
+     - 4.24 mV
    * - west strip, enqueue register
      - VSS
      - 12.41 mV
      - 3.40 mV
-     - -73%
+     - 3.25 mV
    * - east strip, dequeue outputs
      - VSS
      - 10.93 mV
      - 3.71 mV
-     - -66%
+     - 3.71 mV
    * - east strip, dequeue outputs
      - VDD
      - 6.60 mV
      - 3.74 mV
-     - -43%
+     - 3.44 mV
    * - link copy ``u_copy_deq``
      - VDD
      - 6.16 mV
      - 4.71 mV
-     - -24%
+     - 4.65 mV
    * - link copy ``u_copy_evict``
      - VDD
      - 5.60 mV
      - 4.59 mV
-     - -18%
+     - 4.48 mV
    * - top of the first pin channel
      - VSS
      - 5.19 mV
      - 5.58 mV
-     - +8%
+     - 5.38 mV
 
 Each place is the worst pin within its area: the west strip from x 0 to 13
 um and y 130 to 175 um, the east strip from x 138 to 155 um and y 130 to
@@ -90,13 +91,18 @@ channel from x 28 to 48 um and y 212 to 230 um.
    * - Rail
      - Before
      - After
+     - 2.0
    * - VDD
      - .. image:: VDD_before.png
           :width: 320
      - .. image:: VDD_after.png
           :width: 320
+     - .. image:: VDD_2.0.png
+          :width: 320
    * - VSS
      - .. image:: VSS_before.png
           :width: 320
      - .. image:: VSS_after.png
+          :width: 320
+     - .. image:: VSS_2.0.png
           :width: 320
