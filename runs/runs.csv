@@ -28,3 +28,4 @@ hold-trial-3,eco,flow extraction one corner a session,43.5,0.0,5.1,,0,,,port_hol
 flow-2.0,views,flow extraction one corner a session,38.5,0.0,7.0,0,0,0,18800,respin_2.0.rst
 signoff-slack-2.0,views,sign-off extraction,62.6,0.0,6.5,,,,,respin_2.0.rst
 record-2.0,views,sign-off extraction,62.6,0.0,6.5,0,0,0,18800,respin_2.0.rst
+release-2.0,views,sign-off extraction,62.6,0.0,6.5,0,0,0,18800,signoff_2.0.rst

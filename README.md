@@ -12,41 +12,41 @@ port, an IEEE 1149.1 TAP and a memory BIST. The ports and registers are
 specified in doc/interface.rst, the implementation in doc/plan.rst, and what
 the chip needs to integrate it in doc/integration.rst.
 
-The delivered layout is release 1.2: release 1.1 with one late change,
-`STATUS` bit 2 (`EVICTING`), made as an ECO on release 1.1's routed
-database rather than as a new implementation (doc/eco.rst). The sources of
-release 1.1 stay as released, and the change is two patches in eco/ and a
-layout stage of its own.
+The delivered layout is release 2.0: the block implemented again from RTL
+that holds release 1.2's late change (`STATUS` bit 2, `EVICTING`), in
+release 1.2's outline and with its pins, so that the chip's floorplan and
+the block's abstract do not change. Against release 1.2, which made that
+change as an ECO on release 1.1's routed database, release 2.0 puts every
+flop but the TAP's and the reset synchronizers' on the scan chains, adds 35
+groups of spare cells for late changes in metal, and times hold at the ports
+as the sign-off does, which took the hold cells from 3,247 to 249
+(doc/plan.rst, runs/respin_2.0.rst).
 
 ![placed layout](doc/layout.png)
 
-The picture shows the placed block of release 1.1 (153.5 by 229.2 um),
-whose placement the ECO keeps: the ten pool macros in five columns at the
-top, with the header columns in face-to-face pairs around their pin
-channels, the two link-memory copies in the control area below, enqueue pins
-on the west edge, dequeue pins on the east edge, and the rest on the south
-edge. The ECO's 64 cells stand beside the APB logic at the south edge and
-the occupancy and threshold registers.
+The picture shows the placed block (153.5 by 229.2 um) with its spare cells:
+the ten pool macros in five columns at the top, with the header columns in
+face-to-face pairs around their pin channels, the two link-memory copies in
+the control area below, enqueue pins on the west edge, dequeue pins on the
+east edge, and the rest on the south edge.
 
 ## Status
 
-The block is **signed off** and released as 1.2 (tag `v1.2`, release note
-doc/release_1.2.rst). `make signoff SIGNOFF_FLAGS=--release`, run end to
-end in a fresh clone of commit e4c6f18 with an empty build folder (run
-release-1.2, runs/signoff_1.2.rst), rebuilt release 1.1 and the ECO on it
-and gave SIGNOFF PASS under the release bars with nothing pending for both
-configurations: signoff/fqs.toml on the release 1.1 layout (30 checks
-passed) and signoff/fqs_eco.toml on the ECO layout (31 checks passed),
-in every mode at SS and FF, each compared with its record in
-runs/signoff.csv (runs record-1.1 and record-1.2). The project's own checks
-passed on both layouts. Releases 1.1 (tag `v1.1`, doc/release_1.1.rst) and
-1.0 (tag `v1.0`) stay as tagged.
+The block is **signed off** and released as 2.0 (tag `v2.0`, release note
+doc/release_2.0.rst). `make signoff SIGNOFF_FLAGS=--release`, run end to
+end in a fresh clone of commit 31a82df with an empty build folder
+(run release-2.0, runs/signoff_2.0.rst), rebuilt the layout
+and gave SIGNOFF PASS under the release bars with nothing pending: 31
+checks passed, the lock compared and the figures agreeing with run
+record-2.0 (frozen, antenna and levels not applicable), in every mode at SS
+and FF. The project's own checks passed (9 of 9). Releases 1.2 (tag `v1.2`,
+doc/release_1.2.rst), 1.1 (tag `v1.1`) and 1.0 (tag `v1.0`) stay as tagged.
 
-Figures come from commit e4c6f18 and the runs named in each row, for the
-release 1.2 layout unless a row says otherwise. Run "sign-off" is the
-fqs_eco configuration of run release-1.2; "bench" is its workload run,
-"gate level" its runs of the bench on the final netlist, and "own" the
-project's own checks on the ECO layout in the same `make signoff`.
+Figures come from commit 31a82df and run record-2.0 (`make signoff
+SIGNOFF_FLAGS=--record` on the same layout, runs/respin_2.0.rst), whose
+figures run release-2.0 repeated, and from the own checks in the same
+`make signoff`, unless a row says otherwise. "Bench" is its workload run and
+"gate level" its runs of the bench on the final netlist.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -55,70 +55,59 @@ project's own checks on the ECO layout in the same `make signoff`.
 | Evictions per arrival, pool full | 100% | 100% | bench, window without grants |
 | Dropped arrivals (full write bank), share of evictions | as low as the reserve allows | 5.1% at the default threshold of 448 | bench, window with grants in two cycles of three |
 | Grant to header | at most 5 cycles | 4 cycles, checked on every header | every bench run |
-| `STATUS` bit 2 (`EVICTING`), from release 1.2 | the window of doc/interface.rst | checked on every `STATUS` read, with occupancy at `THRESHOLD` minus one, at it and at 512, a `THRESHOLD` write while set, core reset, APB reset and MBIST while set | bench (apb, resets, mbist and random runs), gate level |
-| Setup, every mode, SS | slack >= 0 | +56.3 ps (func, capture and mbist at SS), shift +3134.6 ps; release 1.1 +55.4 ps | sign-off |
-| Hold, every mode, SS and FF | slack >= 0 | +13.1 ps (every mode at FF), +36.8 ps at SS; release 1.1 the same | sign-off |
-| Static IR drop at virus power | 2.4% per rail | VDD 0.67% (4.71 mV), VSS 0.80% (5.58 mV); 1.71% and 1.77% before the hot-spot work (run ir-start-53) | sign-off (maps and table in doc/ir/, from run record-1.2 on the same layout) |
-| Static IR drop at 1.25 times virus power | 3% per rail | VDD 0.84%, VSS 1.00% | sign-off, scaled |
-| Power at the virus | | 63.7 mW, 42.1 mW of it in the memories | sign-off |
-| Memory BIST through the TAP, final netlist | passes, and fails on a faulty memory | passes (final/test=mbist); the fault run fails as expected on each of the twelve memories faulted in turn, then passes clean (final/test=mbist,mbist_fault=...); both from three random starts and all ones | gate level |
-| ECO size against the release 1.1 database | at most 80 cells added, 8 removed, 180 nets rerouted (runs/eco_1.2.rst) | 64 added, 2 removed, 0 moved or resized, 141 nets rerouted; ports, pins, outline, placement and clock tree kept | sign-off (frozen, goals) |
-| SLVT share | at most 25% of cells | 3.0% (1,265 of 42,777) | own |
-| Scan chains | at most 32, none over 400 flops | 32, longest 190; the three new registers are on no chain (doc/eco.rst) | own |
-| Scan shift through every chain | passes | passes (32 chains, ECO netlist) | own |
-| No unknown control output after reset | none | none (3 seeds, four-state, patched RTL) | own |
-| Starting utilization, 3:2 outline | 53% | 53.0% planned; 54.0% at global placement with the port buffers; 55.3% final | flow/floorplan.tcl, sign-off |
+| `STATUS` bit 2 (`EVICTING`) | the window of doc/interface.rst | checked on every `STATUS` read | bench, gate level |
+| Setup, every mode, SS | slack >= 0; release goal +50 ps | +62.6 ps (func, capture and mbist), shift +3163 ps; release 1.2 +56.3 ps | sign-off |
+| Hold, every mode, SS and FF | slack >= 0; release goal +5.0 ps | +6.5 ps at FF, +27.1 ps at SS; release 1.2 +13.1 and +36.8 ps | sign-off |
+| Cells inserted for hold, every stage | at most 300 | 249 (139 on chain hops, 110 on enqueue inputs); release 1.2 3,247 | own (check_cells), flow logs |
+| Standard cells other than spare cells and taps | at most 41,577 | 38,122 (37,265 function, 608 delay-cell port buffers, 249 hold); release 1.2 42,777 | own (check_cells) |
+| Spare cells | 0.5 to 1%, every cell within 30 um of a group | 455 in 35 groups (1.2%), largest distance 28.2 um | own (check_spares) |
+| Static IR drop at virus power | 2.4% per rail; release goal 0.77% VDD, 0.90% VSS | VDD 0.66% (4.65 mV), VSS 0.77% (5.38 mV); release 1.2 0.67% and 0.80% | sign-off; maps in doc/ir |
+| Static IR drop at 1.25 times virus power | 3% per rail | VDD 0.83%, VSS 0.96% | sign-off, scaled |
+| Power at the virus | release goal 63.7 mW | 62.8 mW, 42.1 mW of it in the memories | sign-off |
+| Memory BIST through the TAP, final netlist | passes, and fails on a faulty memory | passes; the fault run fails as expected on each of the twelve memories faulted in turn, then passes clean | gate level |
+| Outline and abstract | release 1.2's | die 153.468 by 229.230 um, LEF byte for byte release 1.2's, 12 macros at release 1.2's places | own (check_abstract) |
+| SLVT share | at most 25% of cells | 3.2% | own |
+| Scan chains | at most 32, none over 400 flops | 32, longest 190; the three registers of bit 2 on chains 30 and 31 | own |
+| Scan shift through every chain | passes | passes (final netlist) | own |
+| No unknown value captured in capture mode | none | none in 2,048 loads, with the memories at 0 | own (scan-capture) |
+| No unknown control output after reset | none | none (3 seeds, four-state) | own |
+| Starting utilization, 3:2 outline | 53% | 52.9% planned in the kept outline; 53.9% at global placement; 54.7% final | flow/floorplan.tcl, sign-off |
 | Die area | 34,700 to 35,300 um2 | 35,179 um2 (153.5 by 229.2 um) | sign-off |
-| Instances | about 50,000 | 50,133 without fill (42,777 cells, 7,344 taps, 12 macros) | final layout |
+| Instances | about 50,000 | 45,933 without fill (38,122 cells, 455 spare cells, 7,344 taps, 12 macros) | final layout |
 | Router and DRC violations | none | 0 router, 0 DRC | sign-off |
 | Coverage | 90% lines and branches | 99.1% lines, 99.5% branches | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 control (release 1.1's draw: 30 of 30, 19 of 20) | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 control | sign-off |
 
-Nothing is open in signoff/pending. The run records are runs/eco_1.2.rst
-(the ECO and its record run) and runs/signoff_1.2.rst (the release run,
-with the figures of both layouts side by side); the hot-spot work is in
-runs/ir_hot_spots.rst and doc/ir.
+Nothing is open in signoff/pending.
 
 Known weaknesses and estimates: the memories have typical views only, so
 paths through them, their power and their share of the IR drop are
-estimates. In release 1.1's mutant draw one control mutant survives (a
-clock-gate enable of an age-matrix row stuck on, which no port can show);
-the ECO configuration's draw proved that mutant equivalent and replaced
-it. The ECO's three registers, the 28 gates in front of `u_apb.evicting`
-and the two inverters between the synchronizer stages (33 cells) are not
-tested by scan, and in capture the second synchronizer stage is an unknown
-source for `u_apb.prdata_reg[2]`. Simulation never resolves the first
-synchronizer stage to the old value, so the older end of the bit's window
-is shown by reasoning (doc/eco.rst), not by a run; and no bench run reads
-`STATUS` across the start of an MBIST run. RTL simulation cannot show a mix
-of configuration bits under an APB reset, only the value the core ends on.
-The remaining local IR peaks lie at the link memories and at the top of the
-first pin channel, whose VSS bump lies partly off the die
-(runs/ir_hot_spots.rst). The flow's own hold reading at the ports stays
-about 8 ps above the sign-off's, because its port budgets count from a
-register chosen for both corners at once; the ECO stage's margin of 13 ps
-covers the gap, and the flow does not time the ports as the sign-off does
-(runs/hold_margin.rst).
+estimates. The flow reads hold on its worst port paths 0.8 to 1.8 ps below
+sign-off, not within the 1 ps aimed at, because the sign-off helper picks a
+different reference register in the router's sessions than in sign-off's
+(runs/respin_2.0.rst); the flow is the pessimistic one. Shifting clocks the
+memories with enables from the chains, so the capture check presets them
+after the first load, and their read data are unknown in the first loads
+after power-up; the memory enables are not held off in test mode. The
+capture check pulses `clk` before `pclk` and does not try the other order.
+No late change has been tried on the spare cells. Simulation never resolves
+the first synchronizer stage of `STATUS` bit 2 to the old value, so the
+older end of the bit's window is shown by reasoning (doc/eco.rst), not by a
+run, and no bench run reads `STATUS` across the start of an MBIST run. RTL
+simulation cannot show a mix of configuration bits under an APB reset, only
+the value the core ends on. The remaining local IR peaks lie at the link
+memories and at the top of the first pin channel, whose VSS bump lies partly
+off the die (runs/ir_hot_spots.rst).
 
-The RTL is frozen at commit 1e26c69. Synthesis of it gives 33,474 cells
-(6,037 registers) and 17,299 um2 with the macros, of which the floorplan
-counts 4,365 um2 of standard cells by their LEF sizes. The netlist entering
-placement (with scan flops, taps and macros) at 53% and 3:2 gives a core of
-151.3 by 227.1 um and a die of 153.5 by 229.2 um. Later RTL changes need a
-reason from a report, a review or a failing test. The specification was
-changed during the work, each time with its reason in doc/design_review.rst:
-the memory test starts on a 0-to-1 change of its control bit and a core
-reset clears its result, the first APB access after `presetn` may wait up
-to two cycles, picked headers are never evicted, and a full write bank
-drops the arrival.
-
-Release 1.2's RTL is that RTL with eco/rtl.patch applied, which changes
-rtl/fqs_apb.sv only. Synthesis of the patched RTL gives 32,476 cells, about
-1,000 fewer than that of the released RTL (33,462 by the sign-off's count),
-spread over many gate types across the design: logic optimization took a
-different course; the ECO layout takes from that netlist only the cones of
-the four registers in eco/registers.txt, and equivalence proves the ECO
-netlist equal to the patched RTL.
+The RTL of release 2.0 is the RTL frozen at commit 1e26c69 with `STATUS`
+bit 2 (commit d7ae462). Synthesis of it gives 32,488 cells (6,040
+registers) and 17,265 um2 with the macros; release 1.1's gave 33,474 cells.
+Later RTL changes need a reason from a report, a review or a failing test.
+The specification was changed during the work, each time with its reason in
+doc/design_review.rst: the memory test starts on a 0-to-1 change of its
+control bit and a core reset clears its result, the first APB access after
+`presetn` may wait up to two cycles, picked headers are never evicted, and a
+full write bank drops the arrival.
 
 ## Repository
 
@@ -129,10 +118,9 @@ netlist equal to the patched RTL.
 | tb/ | self-checking testbench, four-state and scan benches, macro and clock-gate models |
 | constraints/ | one SDC per mode (func, shift, capture, mbist) over a shared file |
 | flow/ | one layout script per stage |
-| views/ | the LEF and the slow and fast Liberty of release 1.1's layout (`make views`), and in views/eco those of release 1.2 (`make eco-views`) |
-| eco/ | release 1.2's patches of the RTL and the bench, and the registers whose next state the ECO changes |
+| views/ | the LEF and the slow and fast Liberty of release 2.0's layout (`make views`), and in views/eco those of release 1.2 |
 | tools/ | everything that names a particular tool: see tools/README.rst |
-| scripts/ | stage runner, floorplan, SLVT, scan and IR-map checks, IR figures by place, bump feed points, ECO tree and cone extraction, CI steps |
+| scripts/ | stage runner, floorplan, abstract, SLVT, cell count, spare cell, scan and IR-map checks, IR figures by place, bump feed points, CI steps |
 | signoff/ | sign-off configuration, the specification's limits, open items |
 | doc/ | specification, plan, design review, integration notes, IR maps, release notes |
 | runs/ | table and records of the runs that decided something |
@@ -155,17 +143,15 @@ build/ should be a link to a folder outside the checkout (for example under
 
 | Command | What it does |
 |---|---|
-| `make views` | release 1.1: synthesis to GDS, LEF, Liberty (slow and fast), netlist, SPEF of each corner and SDC of each mode under build/flow/views |
-| `make eco-views` | release 1.2: release 1.1 as above, then the patched copy under build/eco/tree, its synthesis, the ECO stage on release 1.1's routed database, fill, GDS and the same views under build/eco/views |
-| `make signoff` | both releases as above, both sign-off runs one after the other (signoff/fqs.toml, then signoff/fqs_eco.toml), then the project's own checks on both layouts; `SIGNOFF_FLAGS=--record` records the runs' figures, and `SIGNOFF_FLAGS=--release`, in a later run, applies the release bars against them |
+| `make views` | synthesis to GDS, LEF, Liberty (slow and fast), netlist, SPEF of each corner and SDC of each mode under build/flow/views |
+| `make signoff` | the views as above, the sign-off run of signoff/fqs.toml, then the project's own checks; `SIGNOFF_FLAGS=--record` records the run's figures, and `SIGNOFF_FLAGS=--release`, in a later run, applies the release bars against them |
 | `make ci` | the landing checks below |
 
-Release 1.1 is built from rtl/, tb/ and the flow as tagged `v1.1`; those
-files are unchanged since, so `make views` on any later commit rebuilds the
-same layout. Release 1.2's design files are the copy in build/eco/tree, made
-by `make eco-tree` from design.json, rtl/, tb/ and model/ with the patches
-eco/rtl.patch and eco/bench.patch. The chip takes release 1.2's views, kept
-in views/eco; views/ holds release 1.1's.
+Earlier releases are rebuilt from their tags: `git checkout v1.2` (or
+`v1.1`, `v1.0`) in a clean checkout, then `make signoff`, which at `v1.2`
+builds release 1.1 and its ECO and signs off both. The chip takes release
+2.0's views from views/; views/eco keeps release 1.2's, against which the
+abstract check compares the new LEF.
 
 Each stage reruns only when the content of its inputs changes. The flow
 runs at a fixed thread count (`THREADS`, 8 by default), at which a run
@@ -187,13 +173,12 @@ passed and failed steps:
 4. `signoff run signoff/fqs.toml --early` on the placed layout;
 5. the four-state check of the control outputs (`make xcheck`);
 6. the project's own checks, each on a bad input under tests/cases/, where
-   each must fail, and the memory-test fault run on a copy whose link
-   memory has lost its fail flag;
-7. the patched copy of release 1.2, its synthesis and the cones that the
-   ECO adds (`make eco-cells`);
-8. `signoff run signoff/fqs_eco.toml --only lock,design,bench` on the
-   patched copy;
-9. the ECO's cone extraction on a new register missing from
-   eco/registers.txt, where it must fail, and the patched bench on the
-   released RTL, where the seven runs that read `STATUS` while the pool is
-   at its threshold must fail on bit 2 and the other five pass.
+   each must fail: the floorplan, abstract, SLVT, cell count, spare cell,
+   scan chain, capture and IR-map checks, the four-state check without a
+   reset, the memory-test fault run on a copy whose link memory has lost its
+   fail flag, and the bench on a copy with release 1.1's APB unit, where the
+   seven runs that read `STATUS` while the pool is at its threshold must
+   fail on bit 2 and the other five pass.
+
+A local run of `.ci/run` on a fresh clone of commit a8a3f28 with an empty
+HOME passed 17 steps of 17 in about 12 minutes (runs/signoff_2.0.rst).
