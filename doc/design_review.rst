@@ -446,3 +446,111 @@ are the faults found, each with the decision taken.
      - The plan names them as off the chains, with every input tied and the
        output unloaded.
      - scan check on the final netlist; capture check
+
+Release 2.1 ECO
+---------------
+
+Release 2.1 holds the memory enables off while ``scan_en`` is asserted, as a
+metal-only ECO on release 2.0's layout (doc/eco.rst). Its plan was reviewed
+with the requirements, the specification and release 2.0's sign-off timing
+reports alone, before the ECO stage was written. Rows T1 to T10 are the
+faults found, each with the decision taken. The review's own figures for the
+gate delays were estimates, since no ECO layout existed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Equivalence holds ``scan_en`` at 0, where every gate is a wire. An
+       inverter whose input stays on its tie net gives a constant 1, the gate
+       then passes the enable in shift, and the netlist still proves equal
+       and passes every run at ``scan_en`` 0.
+     - high
+     - The bench run that asserts ``scan_en`` runs on the final netlist in
+       sign-off's gate-level simulation, and the scan flush on the ECO
+       netlist asserts that no memory enable is on in any shift cycle.
+     - sign-off ``gatesim`` (run ``test=scan_hold`` on the final netlist);
+       ``make scan-flush-eco``, seen failing on release 2.0's final netlist
+   * - T2
+     - The spare cell check fails on any untied input or loaded output, so
+       it fails on every used cell of the ECO layout. A used AO22x1 keeps
+       B1 and B2 tied and could be taken again.
+     - medium
+     - A free cell has an open output and every input tied, in the stage
+       and in the check. The check reads the stage's list of used cells,
+       which must name every cell that is not free.
+     - spare cell check on the ECO layout and its failing case (a used cell
+       left out of the list)
+   * - T3
+     - The spare gates and tie nets are dont_touch, and the database refuses
+       to connect a pin of a dont_touch cell or net.
+     - medium
+     - The stage clears the mark on the cells taken and their tie net,
+       rewires, and sets it again.
+     - ECO stage log; sign-off ``frozen``
+   * - T4
+     - On the link enables the gate drives the memory pins and the return
+       wire. An AO22x1 at that load leaves the write enable (+119.8 ps)
+       about 40 ps or less, and the order of gating is not stated.
+     - medium
+     - Enables are gated in rising order of slack. A gate that drives memory
+       pins uses the drive form, whose INVx2 drives the pins. The first
+       trial with an AO22x1 missed by 9.6 ps in the flow's reading, and the
+       drive form left +48.3 ps there.
+     - ECO stage's setup read on every enable pin; sign-off ``timing`` and
+       the goal of +50 ps
+   * - T5
+     - Capture pulses run with ``scan_en`` at 0, so they still write the
+       memories at addresses from the loaded flops, and what the memory test
+       left is not kept through a scan test.
+     - medium
+     - The specification states that only shift cycles leave the memories
+       idle, and a capture cycle accesses them as a functional cycle does.
+       Gating with ``test_mode`` as well would change the functional
+       capture of the memory paths and is not done.
+     - capture check on the ECO netlist after the memory test, without a
+       preset
+   * - T6
+     - The capture check presets the memories because shifting read and
+       wrote them. Without shift reads, a read output that is unknown at the
+       start stays unknown until a capture reads that memory.
+     - low
+     - On the ECO netlist the capture check runs the memory test through
+       the TAP before the first load and presets nothing.
+     - capture check on the ECO netlist
+   * - T7
+     - A gate placed before the memory test's multiplexer passes a run that
+       asserts ``scan_en`` in traffic only, and a lost gate on the eviction
+       copy's read enable passes if no eviction falls in the window.
+     - medium
+     - The run also asserts ``scan_en`` while the memory test runs, and
+       keeps the pool at its threshold with evictions in the window.
+     - bench run ``test=scan_hold`` and the fault that removes one gate
+   * - T8
+     - With every write dropped, a memory test run while ``scan_en`` is 1
+       gives a result that depends on where its compare is strobed.
+     - low
+     - The specification states that such a run tests nothing and its
+       result is not defined.
+     - none, by the specification
+   * - T9
+     - The plan's hold column gave SS figures under FF, the worst setup path
+       was misnamed, and the load added to the ``scan_en`` tree left out the
+       wire.
+     - low
+     - The table gives hold at FF from release 2.0's report, and the plan
+       names the worst path and the branch wire.
+     - doc/eco.rst
+   * - T10
+     - The frozen check compares the ECO layout with the layout that make
+       rebuilds, and nothing compares that rebuild with release 2.0.
+     - low
+     - The ECO stage first compares the rebuilt final DEF with the checksum
+       of release 2.0's and stops on a difference.
+     - ``make eco-layout``

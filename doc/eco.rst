@@ -1,63 +1,32 @@
-Release 1.2 change
+Release 2.1 change
 ==================
 
-This document describes release 1.2 as tagged ``v1.2``. The patches, make
-targets, scripts and sign-off configuration that it names stand in that tag;
-release 2.0 holds the change in its RTL and left them out.
+Release 2.1 holds every memory idle while ``scan_en`` is asserted. In
+release 2.0 the chip enables of the ten pool macros and the read and write
+enables of the two link register files come from logic that scan flops
+drive, so every shift cycle reads and writes the memories at addresses from
+the shifted data. Shifting then overwrites what the memory test left, spends
+shift power in the macros, and makes the memories an unknown source in
+capture (review row S3 in doc/design_review.rst). The change is made as a
+metal-only ECO on release 2.0's routed layout, from the spare cells that
+release 2.0 holds for such a change. Release 2.0's RTL, bench, model, flow,
+constraints and database stay as released, so ``make`` still rebuilds
+release 2.0 exactly, and the change lives in patches, a layout stage and a
+sign-off configuration of its own.
 
-Release 1.2 adds ``STATUS`` bit 2 (``EVICTING``) to release 1.1, so that
-firmware can see that the pool is at its threshold without a counter read
-and its handshake. The bit is specified in doc/interface.rst (Registers). The
-change is made as an ECO on the routed database of release 1.1, not as a new
-implementation. The RTL, bench, scripts and settings of release 1.1 stay as
-released, so ``make`` still rebuilds that database exactly, and the change
-lives in patches and in a layout stage of its own.
+Release 1.2's ECO, which added ``STATUS`` bit 2 to release 1.1, is described
+in doc/release_1.2.rst and stands in the tag ``v1.2``.
 
-Logic
------
+Function
+--------
 
-One register in the core domain, ``u_apb.evicting``, is loaded in every
-``clk`` cycle with ``cfg_loaded & (occupancy >= cfg_threshold)``. It uses the
-occupancy and the threshold that the eviction uses, and compares them in a
-comparator of its own, so the eviction's comparator is not loaded. It is
-cleared by the core reset, which also holds during an MBIST run in
-functional mode, and ``cfg_loaded`` keeps it at 0 until the core holds a
-threshold, whose register has no reset.
-
-The register feeds a two-flop synchronizer on ``pclk``
-(``u_apb.u_sync_evicting``, the ``fqs_sync`` wrapper without reset, like the
-other status synchronizers), and the synchronizer's output is bit 2 of the
-``STATUS`` read data. A ``STATUS`` read still loads the read data register
-in its setup cycle and completes without wait states.
-
-The age of the value read follows from the pipeline. With the read
-completing at ``pclk`` edge E, the read data register is loaded at E-1 from
-the second stage, which was loaded at E-2 from the first, which sampled the
-core register at E-3. The core register holds the condition of the step
-that ended at the last ``clk`` edge at least D before E-3, where D is the
-crossing delay: the register's clock-to-output and wire delay plus its
-``clk`` latency less the first stage's ``pclk`` latency. If the first stage
-resolves to the old value, it holds the condition of the step before. The
-value read is therefore between 3 ``pclk`` cycles plus D and 3 ``pclk``
-cycles plus 1 ``clk`` cycle plus D old, and D is negative where the
-``pclk`` latency is the larger. Every crossing carries a maximum
-delay of one ``clk`` period without clock latency (Clocks, resets and modes
-in doc/plan.rst), which sign-off times, and the first ECO run put the
-register's ``clk`` latency 157 ps after the stage's ``pclk`` latency, so D
-stays well under one ``clk`` cycle. The specification's window, from 3
-``pclk`` cycles plus 2 ``clk`` cycles to 3 ``pclk`` cycles less 1 ``clk``
-cycle, holds while D lies within one ``clk`` cycle either way, and it rejects a single
-synchronizer stage, whose value would be 2 ``pclk`` cycles old.
-
-A ``THRESHOLD`` write on a running core completes at the earliest 3 ``pclk``
-cycles after the core took the value (acknowledge synchronizer, then the
-ready register), and a read that starts after it completes ends at least 2
-``pclk`` cycles later. The oldest step it can show therefore ended at least
-2 ``pclk`` cycles less 2 ``clk`` cycles after the core took the value, so
-it is compared against the new threshold.
-
-Patches
--------
+While ``scan_en`` is 1, no memory is enabled. In each memory wrapper the
+enables that leave the memory test's multiplexer are ANDed with the inverse
+of ``scan_en``: the chip enable of each 256x128 and 256x64 macro, and the
+read and the write enable of each 128x64 register file. The memory test's
+multiplexer is unchanged, and with ``scan_en`` at 0 the block behaves as
+release 2.0 in every mode. The specification of the test ports
+(doc/interface.rst, Ports) states the rule.
 
 .. list-table::
    :header-rows: 1
@@ -65,76 +34,161 @@ Patches
    * - Patch
      - Changes
    * - eco/rtl.patch
-     - rtl/fqs_apb.sv: the core register, the synchronizer and read data bit 2
+     - ``scan_en`` into fqs_pool, fqs_link_mem and the three memory
+       wrappers, and the gate after the test multiplexer in each wrapper
    * - eco/bench.patch
-     - the model's ``STATUS`` bit 2, checks of the cases in the review table
-       (doc/design_review.rst, rows E1 on), and the memory-test fault run
-       over all twelve memories
+     - a run that asserts ``scan_en`` in mid-traffic and checks every macro
+       enable pin on every ``clk`` edge, then resets and runs traffic again
 
 ``make eco-tree`` copies design.json, rtl/, tb/ and model/ to build/eco/tree
 and applies both patches there, and the copy's design.json names the copied
-files. eco/registers.txt names the registers whose next state the patch
-adds or changes.
+files.
+
+Enable nets of release 2.0
+--------------------------
+
+Synthesis shares the enables between macros that take the same value, so
+the twelve memories have five enable nets in release 2.0's netlist. The ECO
+gates each of these once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Enable
+     - Pins
+     - Driven by
+     - Setup slack at SS, ps
+     - Hold slack at FF, ps
+   * - bank 0 chip enable
+     - ``ce_in`` of the four bank 0 header macros and ``u_bank0_desc``
+     - a BUFx6f near the cluster's lower left, whose net runs about 100 um
+       to the macros' top edges
+     - +506.8
+     - +118.0
+   * - bank 1 chip enable
+     - ``ce_in`` of the four bank 1 header macros and ``u_bank1_desc``
+     - a BUFx6f in the control area below the cluster
+     - +635.5
+     - +80.7
+   * - link write enable
+     - ``wen_in`` of both link copies
+     - an AO32x2 between the link copies
+     - +119.8
+     - +26.6
+   * - dequeue link read enable
+     - ``ren_in`` of ``u_link.u_copy_deq``
+     - an AO21x1 beside the pin
+     - +314.4
+     - +11.8
+   * - eviction link read enable
+     - ``ren_in`` of ``u_link.u_copy_evict``
+     - an AO21x1 beside the pin
+     - +337.6
+     - +38.9
+
+The slacks are the worst over the func, capture and mbist modes in release
+2.0's sign-off report (run record-2.0). The bank chip enables are gated at
+the input of their buffer, which drives nothing but the five chip enable
+pins of its bank. The buffer then still drives the long net to the macros,
+whose wires stay as they are, and the gate drives a single pin. The other
+three nets are gated at their driver's output and the gate drives the
+memory pins.
+
+Gate
+----
+
+Each gate is ``enable AND NOT scan_en``, made from the cells of one spare
+group in one of three forms:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Cells
+     - Stages on the enable path
+   * - drive
+     - an INVx2 on ``scan_en`` gives ``scan_en_n``, the NAND2x1 takes the
+       enable and ``scan_en_n``, and the group's other INVx2 drives the pins
+     - 2
+   * - ao22
+     - an INVx2 on ``scan_en`` gives ``scan_en_n``, and the AO22x1 takes the
+       enable on A1 and ``scan_en_n`` on A2, with B1 and B2 left on the tie
+       net, so that it is a 2-input AND
+     - 1
+   * - nor2
+     - an INVx2 inverts the enable, and the NOR2x1 takes it and ``scan_en``
+     - 2
+
+Where the gate drives memory pins, the drive form comes first. The
+AO22x1's x1 output is weak: in the first trial the link write enable's
+AO22x1 drove both ``wen_in`` pins and 30 um of wire (15.7 fF) in 135 ps
+with a 245 ps slew, and the path missed setup by 9.6 ps in the flow's
+reading. The INVx2 of the drive form drives them in about half that. A
+gate that drives only a buffer input takes the AO22 form first. The nor2
+form is the fallback where a group has no free NAND2x1 or AO22x1.
+
+The enables are gated in rising order of their setup slack at the slow
+corner, read by the stage on the start layout, so the tightest one takes the
+best group. Among the groups that hold the cells of a form, the stage takes
+the one with the least wire from the enable's driver through the gate to the
+pins, by query of the spare cells that are still free. A spare cell is free
+while its output drives nothing and every input is on its group's tie net.
+The ``scan_en`` input joins the tree at the pin nearest to the gate among
+the nets that carry ``scan_en`` itself, since repair put inverter pairs into
+the tree.
+
+The gate and its detour cost the write enable about 46 ps and the read
+enables up to 116 ps in the flow's reading (runs/eco_2.1.rst), which leaves
+the write enable near +73 ps at sign-off, above the block's goal of +50 ps,
+and the block's worst path (+62.6 ps, into ``u_drr.deficit_base``) is not
+on an enable. Added delay only raises hold slack on the enable paths.
+
+``scan_en`` is held by case analysis in every mode: at 0 in func, capture
+and mbist, where ``scan_en_n`` is a constant 1 and the AO22 passes the
+enable, and at 1 in shift, where the enables are constant 0. The path from
+``scan_en`` to the macro pins is therefore not timed, as the paths to the
+scan flops' SE pins are not. The tester holds ``scan_en`` for at least one
+``clk`` period (10 ns in shift) around each change. Each gate adds one
+inverter or NOR2 input and a branch of up to 30 um to a leaf net of the
+tree, whose slew is judged by sign-off's slew check and by the stage's own
+check with the test inputs free.
+
+Capture pulses are functional cycles with ``scan_en`` at 0, so they still
+read and write the memories at addresses from the loaded flops. What the
+memory test left is therefore kept through shifting only. A memory test run
+while ``scan_en`` is 1 tests nothing and its result is not defined
+(doc/interface.rst).
 
 Layout
 ------
 
-The ECO stage (flow/eco_patch.tcl) starts from the release's routed database
-before fill (build/flow/eco.odb) and works as follows.
+The ECO stage (flow/eco_gate.tcl) starts from release 2.0's final layout,
+fill included (build/flow/final.odb), and changes wires only:
 
-1. The patched RTL is synthesized with the release's synthesis script and
-   settings (build/eco/synth.v).
-2. scripts/eco_cells.py takes from that netlist the fan-in cone of every
-   register in eco/registers.txt, back to registers, macros and ports. Cone
-   inputs at a register of the release connect to that register's output
-   net in the database (register names and output polarities match, which
-   the script checks), and inputs at a port connect after its port buffer.
-   Gates and nets get the prefix ``eco_``, registers keep their names.
-3. The copied gates and the new registers are created, and the changed
-   register (``u_apb.prdata_reg[2]``) takes its new data input. Gates of its
-   old cone that then drive nothing are removed.
-4. Each new cell starts at the centre of the placed cells it connects to,
-   found in repeated passes so that cells joined only to new cells follow
-   their neighbours, and the stage stops on a cell without one. Detailed
-   placement then legalizes the new cells alone while every start cell is
-   locked, and the stage prints the largest move.
-5. Each new register joins the nearest leaf net of its clock's tree
-   (``clknet_leaf_*_clk`` or ``clknet_leaf_*_pclk``). The added load moves
-   the clock arrival at the release's sinks on that leaf, and the stage
-   prints the largest change.
-6. Every net whose pins changed loses its wires, and global and detailed
-   routing run incrementally on those nets.
-7. Setup and hold are read on extracted wires against the release's ECO
-   margins (5 ps setup, 13 ps hold, derived in doc/plan.rst). A miss would
-   be repaired with start cells locked and routed again in the same way.
+0. The start layout is compared with release 2.0's final layout by the
+   checksum of its DEF (eco/release_2.0.sha256), and the stage stops if
+   the rebuild differs.
+1. For each enable net, the pin to be gated is found by query (the memory
+   pin, or the input of the buffer that drives only chip enable pins), and
+   the free spare cells of the form are taken as above.
+2. The dont_touch mark is cleared on the cells taken and their tie net.
+   The spare cells' used inputs leave the tie net, the gate is connected,
+   the pin to be gated moves to the gate's output, and the mark is set
+   again.
+3. The wires of every net whose pins changed, the tie nets of the used
+   groups included, are removed, and global routing and detailed routing run
+   incrementally on those nets, with the release's routing layers (M2 to M7
+   for signals). No cell is added, removed, moved or resized, and no fill
+   cell changes.
+4. The wires are extracted, and setup, hold and slew are read one corner a
+   session, setup and slew at the slow corner and hold at the fast one, on
+   every gated path. A miss is mended by the choice of spare cell or layer,
+   never by a new cell, and a miss that cannot be mended so is reported.
+5. The stage lists every spare cell used (build/eco/spares_used.txt), by
+   group and kind.
 
-Fill, GDS and the views then follow with the release's own stage scripts in
+GDS and the views then follow with the release's own stage scripts in
 build/eco.
-
-The new registers stay off the scan chains. Joining a chain would change a
-start cell's scan input and the chain list of release 1.1, and the
-synchronizer stages should not sit in a chain. The three flops, the 28 gates
-in front of ``u_apb.evicting`` and the two inverters between the stages are
-therefore not tested by scan (33 of about 42,800 cells). In capture, the
-second stage is an unknown source for ``u_apb.prdata_reg[2]`` whenever the
-address selects ``STATUS``, which pattern generation must treat as such.
-``u_apb.prdata_reg[2]`` stays on its chain with its new data input. The scan
-flush runs on the ECO netlist with the release's chain list.
-
-Size
-----
-
-The first ECO run (runs/eco_1.2.rst) copied 61 gates and added 3 registers:
-a 10-bit comparator (20 gates) with its enable (3), a copy of the core reset
-term (5), two inverters between the synchronizer stages, whose flops have
-inverted outputs, and the read data logic of ``u_apb.prdata_reg[2]`` with
-its address decode and the APB reset term (31). That logic is copied whole
-because synthesis does not name its inner nets alike in both netlists. Two
-gates of the old logic were removed, and 141 nets were routed again. The
-bounds that sign-off holds the ECO to are 80 cells added, 8 removed and 180
-nets rerouted. They leave about a quarter of room for hold cells or a
-different mapping of the same logic, and fail an ECO that grows into
-unrelated logic.
 
 Sign-off
 --------
@@ -144,13 +198,13 @@ block. It differs from the release's configuration in these entries:
 
 * the design is the patched copy, and the synthesized netlist for
   equivalence is that of the patched RTL;
-* a synchronizer entry for ``u_apb.evicting``;
-* a frozen table whose start is the release's routed database before fill,
-  keeping ports, pin shapes and order, the outline, the placement of every
-  start cell and the clock tree, with the new registers and the removed
-  gates listed as exceptions;
-* rebuilt entries for the ECO layout's own views in views/eco;
-* goals on cells added, removed and nets rerouted.
+* a frozen table whose start is release 2.0's final layout, keeping ports,
+  the clock tree, the base layers (every cell and fill in its place), pin
+  shapes and order, the outline, and the wires and vias of M8 and M9;
+* goals of 0 cells added, removed, resized and moved, at most 80 nets
+  rerouted, setup and hold, power and IR drop;
+* rebuilt entries for the ECO layout's own views in views/eco-2.1.
 
-``make signoff`` rebuilds release 1.1 and the ECO from a clean checkout and
-runs both configurations and the project's own checks on both layouts.
+``make signoff`` rebuilds release 2.0 and the ECO from a clean checkout and
+runs both configurations, one after the other, and the project's own checks
+on both layouts.

@@ -171,6 +171,18 @@ In functional use ``test_mode`` and ``scan_en`` are 0 and ``scan_in`` is
 ignored. ``scan_out`` is 0 in the RTL and carries the chains once scan is
 inserted.
 
+From release 2.1, no memory is enabled while ``scan_en`` is 1. The chip
+enable of every pool macro and the read and write enables of both link
+register files are held at 0 after the memory test's multiplexer, so a shift
+cycle neither reads nor writes a memory and every word written before it,
+by the memory test or by traffic, is kept. This holds in every mode,
+whatever ``test_mode`` is. A memory read that falls in such a cycle is lost,
+so once ``scan_en`` has been 1 outside a scan test the queue's state is
+undefined until the next core reset, and a memory test run while
+``scan_en`` is 1 tests nothing and its result is not defined. A capture
+cycle has ``scan_en`` at 0 and accesses the memories as a functional cycle
+does. With ``scan_en`` at 0 the block behaves as release 2.0.
+
 Timing conventions
 ------------------
 
