@@ -226,6 +226,56 @@ views: gds
 	done
 	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/views/$(DESIGN_TOP).gds
 
+# release 2.1: memory enables held off in scan shift, as a metal-only ECO on
+# release 2.0's final layout (doc/eco.rst)
+ECO_DIR ?= build/eco
+ECO_TREE := $(ECO_DIR)/tree
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_RTL_FILES = $(addprefix $(ECO_TREE)/,$(RTL_FILES))
+ECO_STAGE := python3 scripts/stage.py --dir $(ECO_DIR)
+
+.PHONY: eco-tree eco-synth eco-layout eco-gds eco-views
+eco-tree:
+	@python3 scripts/eco_tree.py --tree $(ECO_TREE) $(ECO_PATCHES)
+
+eco-synth: eco-tree
+	@$(ECO_STAGE) --name synth --inputs $(ECO_RTL_FILES) $(SYNTH_SCRIPT) $(SDC_ALL) --outputs $(ECO_DIR)/synth.v \
+		--env $(STAGE_ENV) -- env LIB_FILES="$(FLOW_LIBS)" LEF_FILES="$(FLOW_LEFS)" DONT_USE="$(SYNTH_DONT_USE)" \
+		RTL_FILES="$(ECO_RTL_FILES)" REPORT_DIR=$(ECO_DIR) NETLIST=$(ECO_DIR)/synth.v $(SYNTH) $(SYNTH_SCRIPT)
+
+# The ECO starts only from a rebuild that equals release 2.0's final layout.
+eco-layout: fill
+	@echo "$$(cat eco/release_2.0.sha256)  $(FLOW_DIR)/final.def" | sha256sum --check --quiet || \
+		{ echo "eco-layout: $(FLOW_DIR)/final.def differs from release 2.0's final layout"; exit 1; }
+	@$(ECO_STAGE) --name eco_gate --inputs $(FLOW_DIR)/final.def flow/eco_gate.tcl $(PNR_HOOKS) $(SDC_ALL) \
+		--outputs $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/spares_used.txt \
+		--env $(STAGE_ENV) -- env RUN_DIR=$(ECO_DIR) ECO_START=$(FLOW_DIR)/final.odb $(PNR) flow/eco_gate.tcl
+	@for corner in slow fast; do \
+		$(ECO_STAGE) --name eco_check_$$corner --inputs $(ECO_DIR)/final.def flow/eco.tcl $(PNR_HOOKS) $(SDC_ALL) \
+			--env $(ECO_ENV) -- env RUN_DIR=$(ECO_DIR) ECO_CORNER=$$corner ECO_FROM=final ECO_TO=eco_check_$$corner \
+			ECO_CHECK=1 $(PNR) flow/eco.tcl || exit 1; \
+	done
+
+eco-gds: eco-layout
+	@$(ECO_STAGE) --name gds --inputs $(ECO_DIR)/final.def flow/gds.py $(GDS_CELLS) --outputs $(ECO_DIR)/final.gds \
+		--env FLOW_LEFS -- klayout -zz -r flow/gds.py -rd def_file=$(ECO_DIR)/final.def -rd gds_out=$(ECO_DIR)/final.gds \
+		-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(FLOW_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
+		-rd allow_empty="$(GDS_ALLOW_EMPTY)"
+
+eco-views: eco-gds
+	@$(ECO_STAGE) --name views_slow --inputs $(ECO_DIR)/final.def flow/views.tcl $(SDC_ALL) \
+		--outputs $(ECO_DIR)/views/$(DESIGN_TOP)_slow.lib $(ECO_DIR)/views/$(DESIGN_TOP).lef \
+		--env $(STAGE_ENV) -- env RUN_DIR=$(ECO_DIR) VIEW_CORNER=slow VIEW_LIBS="$(FLOW_LIBS)" $(PNR) flow/views.tcl
+	@$(ECO_STAGE) --name views_fast --inputs $(ECO_DIR)/final.def flow/views.tcl $(SDC_ALL) \
+		--outputs $(ECO_DIR)/views/$(DESIGN_TOP)_fast.lib \
+		--env $(STAGE_ENV) FAST_LIBS -- env RUN_DIR=$(ECO_DIR) VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS)" $(PNR) flow/views.tcl
+	@for mode in $(MODES); do \
+		$(ECO_STAGE) --name views_sdc_$$mode --inputs $(ECO_DIR)/final.def flow/views_sdc.tcl $(SDC_ALL) \
+			--outputs $(ECO_DIR)/views/$(DESIGN_TOP)_$$mode.sdc --env $(STAGE_ENV) -- \
+			env RUN_DIR=$(ECO_DIR) VIEW_MODE=$$mode VIEW_SDC=constraints/fqs_$$mode.sdc $(PNR) flow/views_sdc.tcl || exit 1; \
+	done
+	cp $(ECO_DIR)/final.gds $(ECO_DIR)/views/$(DESIGN_TOP).gds
+
 # four-state checks of the RTL and the stitched netlist
 VERIF_DIR ?= build/verif
 SIM_MODELS := tb/cells/ICGx1_ASAP7_75t_R.sv $(wildcard tb/macros/*.sv)
@@ -247,11 +297,12 @@ xcheck:
 SCAN_NETLIST ?= $(FLOW_DIR)/detail_place.v
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 SCAN_WORK ?= $(VERIF_DIR)/scan
+SCAN_OPTIONS ?=
 
 .PHONY: scan-flush
 scan-flush: place
 	@python3 scripts/scan_flush.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --work $(SCAN_WORK) \
-		--cells $(PLATFORM_DIR)/verilog/stdcell --sources $(wildcard tb/macros/*.sv) tb/fqs_scan_tb.sv
+		--cells $(PLATFORM_DIR)/verilog/stdcell --sources $(wildcard tb/macros/*.sv) tb/fqs_scan_tb.sv $(SCAN_OPTIONS)
 	@$(call SIM_NETLIST_RUN,$(SCAN_WORK)/files.f,$(SCAN_WORK)/plusargs.f,fqs_scan_tb,$(SCAN_WORK)/flush.log); status=$$?; \
 	grep -E '^(ERROR|SCAN|FAILED)' $(SCAN_WORK)/flush.log | head -n 60; \
 	if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS' $(SCAN_WORK)/flush.log; then \
@@ -268,19 +319,40 @@ IR_MAPS ?= build/ir_maps/{rail}.png
 IR_MAP_RUN ?= $(SIGNOFF_OUT)
 OWN_CHECKS := check-slvt check-cells check-scan check-spares check-abstract scan-flush-final scan-capture-final xcheck ir-maps
 
+ECO_SIGNOFF_LOG ?= build/signoff_eco.log
+# the own checks on the ECO layout, with release 2.0's scan chains and the patched RTL
+ECO_OWN = FLOW_DIR=$(ECO_DIR) SIGNOFF_OUT=build/signoff/fqs_eco VERIF_DIR=build/verif-eco \
+	SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt IR_MAPS=build/ir_maps_eco/{rail}.png IR_MAP_RUN=build/signoff/fqs_eco \
+	RTL_FILES="$(ECO_RTL_FILES)" SPARES_OPTIONS="--used $(ECO_DIR)/spares_used.txt" ABSTRACT_REFERENCE=views/fqs.lef \
+	SCAN_OPTIONS="$(ECO_SCAN_OPTIONS)" CAPTURE_OPTIONS="$(ECO_CAPTURE_OPTIONS)" \
+	OWN_CHECKS="$(OWN_CHECKS) memory-enables-2.0" RELEASE_DIR=$(FLOW_DIR)
+ECO_SCAN_OPTIONS := --plusarg +memory_enables_off
+ECO_CAPTURE_OPTIONS := --plusarg +mbist_preload
+
 # OPEN passes only when every failing item is listed in signoff/pending. The
-# sign-off run and the sub-make sit on separate lines, so that make -n does not
-# start a whole run, and the own checks still run after a failed sign-off.
-.PHONY: signoff own-checks $(OWN_CHECKS)
-signoff: views power-sources
-	@echo "signoff: log in $(SIGNOFF_LOG)"
+# sign-off runs and the sub-makes sit on separate lines, so that make -n does
+# not start a whole run, and the own checks still run after a failed sign-off.
+# The two runs go one after the other, since side by side they ran out of memory.
+.PHONY: signoff own-checks memory-enables-2.0 $(OWN_CHECKS)
+signoff: views power-sources eco-views
+	@echo "signoff: release 2.0, then its ECO, logs in $(SIGNOFF_LOG) and $(ECO_SIGNOFF_LOG)"
 	@signoff run signoff/fqs.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).exit; cat $(SIGNOFF_LOG)
-	@echo "=== own checks"; $(MAKE) --no-print-directory own-checks; own=$$?; \
-	status=$$(cat $(SIGNOFF_LOG).exit); verdict=$$(tail -n 1 $(SIGNOFF_LOG)); \
-	case "$$status:$$verdict" in \
-		"0:SIGNOFF PASS"*|"0:SIGNOFF OPEN"*) echo "signoff: $$verdict";; \
-		*) echo "signoff: FAIL, last line '$$verdict', exit $$status"; own=1;; \
-	esac; exit $$own
+	@signoff run signoff/fqs_eco.toml $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_LOG) 2>&1; echo $$? > $(ECO_SIGNOFF_LOG).exit; cat $(ECO_SIGNOFF_LOG)
+	@echo "=== own checks of release 2.0"; $(MAKE) --no-print-directory own-checks; own=$$?; \
+	echo "=== own checks of release 2.1"; $(MAKE) --no-print-directory own-checks $(ECO_OWN) || own=1; \
+	for log in $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG); do \
+		status=$$(cat $$log.exit); verdict=$$(tail -n 1 $$log); \
+		case "$$status:$$verdict" in \
+			"0:SIGNOFF PASS"*|"0:SIGNOFF OPEN"*) echo "signoff: $$verdict";; \
+			*) echo "signoff: FAIL, last line '$$verdict', exit $$status"; own=1;; \
+		esac; \
+	done; exit $$own
+
+# the memory enable assertion of the scan flush, seen failing on release 2.0's final netlist
+RELEASE_DIR ?= $(FLOW_DIR)
+
+memory-enables-2.0:
+	@FLOW_DIR=$(RELEASE_DIR) tests/cases/scan_memory_enable/run.sh
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -300,14 +372,18 @@ check-cells:
 	@python3 scripts/check_cells.py --def $(FLOW_DIR)/final.def --lef $(FLOW_LEFS) \
 		--max-hold $(MAX_HOLD_CELLS) --max-cells $(MAX_FUNCTION_CELLS)
 
+ABSTRACT_REFERENCE ?= views/eco/fqs.lef
+
 check-abstract:
-	python3 scripts/check_abstract.py --lef $(FLOW_DIR)/views/fqs.lef --reference views/eco/fqs.lef
+	python3 scripts/check_abstract.py --lef $(FLOW_DIR)/views/fqs.lef --reference $(ABSTRACT_REFERENCE)
 
 check-scan:
 	@python3 scripts/check_scan.py --chains $(SCAN_CHAINS) --def $(FLOW_DIR)/final.def
 
+SPARES_OPTIONS ?=
+
 check-spares:
-	@python3 scripts/check_spares.py --def $(FLOW_DIR)/final.def --lef $(FLOW_LEFS)
+	@python3 scripts/check_spares.py --def $(FLOW_DIR)/final.def --lef $(FLOW_LEFS) $(SPARES_OPTIONS)
 
 scan-flush-final:
 	@$(MAKE) --no-print-directory -o place scan-flush SCAN_NETLIST=$(FLOW_DIR)/final.v SCAN_WORK=$(VERIF_DIR)/scan-final
@@ -316,12 +392,14 @@ scan-flush-final:
 CAPTURE_WORK ?= $(VERIF_DIR)/capture
 CAPTURE_LOADS ?= 2048
 CAPTURE_UNPRESET_LOADS ?= 8
+CAPTURE_OPTIONS ?=
 
 .PHONY: scan-capture scan-capture-final
 scan-capture: place
 	@python3 scripts/scan_flush.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --work $(CAPTURE_WORK) \
 		--cells $(PLATFORM_DIR)/verilog/stdcell --sources $(wildcard tb/macros/*.sv) tb/fqs_capture_tb.sv \
-		--capture --held u_tap. --plusarg +loads=$(CAPTURE_LOADS) --plusarg +unpreset_loads=$(CAPTURE_UNPRESET_LOADS)
+		--capture --held u_tap. --plusarg +loads=$(CAPTURE_LOADS) --plusarg +unpreset_loads=$(CAPTURE_UNPRESET_LOADS) \
+		$(CAPTURE_OPTIONS)
 	@$(call SIM_NETLIST_RUN,$(CAPTURE_WORK)/files.f,$(CAPTURE_WORK)/plusargs.f,fqs_capture_tb,$(CAPTURE_WORK)/capture.log); status=$$?; \
 	grep -E '^(ERROR|CAPTURE|UNKNOWN|OFF CHAIN)' $(CAPTURE_WORK)/capture.log | head -n 60; \
 	if [ $$status -ne 0 ] || ! grep -q '^CAPTURE PASS' $(CAPTURE_WORK)/capture.log; then \

@@ -1,0 +1,1 @@
+19f868a5154008350b4a40aedcea11e1f2f5f8e2cfcf6fafc438f7c053b54d30
