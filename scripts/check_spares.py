@@ -109,6 +109,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="final DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--max-um", type=float, default=30.0, help="largest distance from a cell to a group")
+    parser.add_argument("--used", help="spare cells that an ECO took, one a line: instance, group, master")
     args = parser.parse_args()
 
     try:
@@ -125,6 +126,26 @@ def main():
         sys.exit(1)
 
     faults = []
+    used = {}
+    if args.used:
+        try:
+            with open(args.used) as handle:
+                for number, line in enumerate(handle, 1):
+                    words = line.split()
+                    if len(words) < 3 or not SPARE.match(words[0]) or words[1] != "spare_" + SPARE.match(words[0]).group(1):
+                        raise Unreadable(f"{args.used}:{number}: line not understood: {line.rstrip()!r}")
+                    used[words[0]] = words[2]
+        except (Unreadable, OSError) as error:
+            print(f"check_spares: FAIL, {error}")
+            sys.exit(1)
+        if not used:
+            print(f"check_spares: FAIL, {args.used} names no spare cell")
+            sys.exit(1)
+    for name, master in sorted(used.items()):
+        if name not in components:
+            faults.append(f"{name}, listed as used, is not in the layout")
+        elif components[name]["master"] != master:
+            faults.append(f"{name}, listed as used {master}, is a {components[name]['master']}")
     groups = defaultdict(list)
     for name in components:
         found = SPARE.match(name)
@@ -143,6 +164,14 @@ def main():
         for name in sorted(names):
             master = masters[components[name]["master"]]
             if master["class"] in TIES:
+                continue
+            if name in used:
+                # a used cell drives its gate and has every input on a net
+                for pin in sorted(master["inputs"]):
+                    if (name, pin) not in net_of:
+                        faults.append(f"{name}/{pin}, used, is on no net")
+                if not any((name, pin) in net_of for pin in master["outputs"]):
+                    faults.append(f"{name}, listed as used, drives nothing")
                 continue
             for pin in sorted(master["inputs"]):
                 net = net_of.get((name, pin))
@@ -191,6 +220,10 @@ def main():
     kinds = Counter(components[name]["master"] for names in groups.values() for name in names)
     spare_count = sum(kinds.values())
     print(f"check_spares: {len(groups)} groups, {spare_count} spare cells, {cells} standard cells measured")
+    if args.used:
+        free = spare_count - len(used) - sum(1 for names in groups.values() for name in names
+                                             if masters[components[name]["master"]]["class"] in TIES)
+        print(f"check_spares: {len(used)} cells used by the ECO, {free} cells other than tie cells left free")
     for master, count in sorted(kinds.items()):
         print(f"check_spares: {count} {master}")
     if cells:
