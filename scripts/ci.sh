@@ -58,6 +58,9 @@ step "abstract check fails on a moved pin and a changed obstruction" tests/cases
 step "spare cell check fails with a group removed" tests/cases/spare_distance/run.sh
 step "cell count check fails on too many hold or standard cells" tests/cases/cell_counts_over/run.sh
 step "capture check fails on a synchronizer stage off its chain" tests/cases/scan_capture_unknown/run.sh
+step "ECO: patched copy" make eco-tree
+step "sign-off of the ECO: lock, design, bench" signoff_only lock,design,bench eco signoff/fqs_eco.toml
+step "spare cell check fails on a used cell left out of the ECO's list" tests/cases/spare_used_unlisted/run.sh
 
 echo
 for name in "${failures[@]}"; do
