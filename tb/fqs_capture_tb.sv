@@ -214,6 +214,101 @@ module fqs_capture_tb;
     end
   endtask
 
+  // memory test through the TAP, in mbist mode, ahead of the first load
+  localparam int MBIST_BOUND = 8000;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+
+  bit mbist_preload;
+  bit free_clocks = 0;
+  int free_cycles = 0;
+
+  task automatic run_clocks();
+    while (free_clocks) begin
+      #2 clk = 1;
+      #2 clk = 0;
+      #2 pclk = 1;
+      #2 pclk = 0;
+      #2;
+      free_cycles++;
+    end
+  endtask
+
+  task automatic tap_clock(bit tms_value, bit tdi_value, output bit tdo_value);
+    tms = tms_value;
+    tdi = tdi_value;
+    #10;
+    tdo_value = tdo;
+    tck = 1;
+    #10 tck = 0;
+  endtask
+
+  // from Run-Test/Idle to Run-Test/Idle
+  task automatic tap_scan(bit instruction, int length, logic [31:0] data, output logic [31:0] captured);
+    bit tdo_value;
+    captured = '0;
+    tap_clock(1, 0, tdo_value);
+    if (instruction) tap_clock(1, 0, tdo_value);
+    tap_clock(0, 0, tdo_value);
+    tap_clock(0, 0, tdo_value);
+    for (int i = 0; i < length; i++) begin
+      tap_clock(i == length - 1, data[i], tdo_value);
+      captured[i] = tdo_value;
+    end
+    tap_clock(1, 0, tdo_value);
+    tap_clock(0, 0, tdo_value);
+  endtask
+
+  task automatic run_memory_test();
+    logic [31:0] captured;
+    bit tdo_value;
+    int start;
+
+    test_mode = 0;
+    scan_en = 0;
+    rst_n = 0;
+    presetn = 0;
+    trst_n = 0;
+    tms = 1;
+    free_clocks = 1;
+    fork
+      run_clocks();
+    join_none
+    #200;
+    rst_n = 1;
+    presetn = 1;
+    #200;
+    trst_n = 1;
+    tap_clock(0, 0, tdo_value);
+
+    // the run starts on the Update-DR that writes 1 over the 0 left by the TAP reset
+    tap_scan(1, 4, 32'(IR_MBIST_CTRL), captured);
+    tap_scan(0, 1, 32'h1, captured);
+    start = free_cycles;
+    tap_scan(1, 4, 32'(IR_MBIST_STATUS), captured);
+    do begin
+      tap_scan(0, 4, '0, captured);
+      if (free_cycles - start > MBIST_BOUND) break;
+    end while (captured[3:0] !== 4'b0101 && captured[3:0] !== 4'b1101);
+    if (captured[3:0] !== 4'b0101) begin
+      $display("CAPTURE FAIL: memory test read {fail, done, running, request} %b after %0d clk cycles, expected 0101",
+               captured[3:0], free_cycles - start);
+      $error("memory test failed");
+      $finish;
+    end
+    $display("CAPTURE memory test: passed through the TAP within %0d clk cycles, test_mode 0, scan_en 0",
+             free_cycles - start);
+
+    // back to the scan set-up, with the TAP in reset again
+    trst_n = 0;
+    #100;
+    free_clocks = 0;
+    #20;
+    tms = 1;
+    test_mode = 1;
+    scan_en = 1;
+  endtask
+
   int loads;
   int unpreset_loads;
 
@@ -226,6 +321,7 @@ module fqs_capture_tb;
       end
       if (length[chain] > longest) longest = length[chain];
     end
+    mbist_preload = $test$plusargs("mbist_preload");
     loads = need("loads");
     unpreset_loads = need("unpreset_loads");
     if (loads < 1) begin
@@ -238,6 +334,23 @@ module fqs_capture_tb;
     $display("CAPTURE setup: %0d off-chain flops held unknown in capture, %0d kept (TAP in reset), %0d memories",
              u_off_chain.UNKNOWN, u_off_chain.KEPT, u_off_chain.MEMORIES);
     u_off_chain.list();
+
+    if (mbist_preload) begin
+      // the memories hold what the memory test left, and are not preset
+      run_memory_test();
+      reporting = 1;
+      run_phase(loads, 0, 2);
+      summary("unknown");
+      if (unknown_bits != 0) begin
+        $display("CAPTURE FAIL: %0d unknown bits in %0d flops over %0d loads (loads %0d to %0d), memories as the memory test left them",
+                 unknown_bits, unknown_flops, loads, first_load, last_load);
+        $error("unknown capture");
+      end else begin
+        $display("CAPTURE PASS: %0d loads, %0d flops each, no unknown bit captured, memories as the memory test left them",
+                 loads, total_flops);
+      end
+      $finish;
+    end
 
     // memories as their models start, counted only
     reporting = 0;

@@ -60,6 +60,32 @@ module fqs_scan_tb;
   int done_count = 0;
   int longest = 0;
 
+  // memory enable pins by their instance names in the netlist
+  localparam int ENABLE_PINS = 14;
+  localparam string ENABLE_NAMES [ENABLE_PINS] = '{
+    "u_pool.u_bank0_hdr0.u_ram ce_in", "u_pool.u_bank0_hdr1.u_ram ce_in", "u_pool.u_bank0_hdr2.u_ram ce_in",
+    "u_pool.u_bank0_hdr3.u_ram ce_in", "u_pool.u_bank0_desc.u_ram ce_in", "u_pool.u_bank1_hdr0.u_ram ce_in",
+    "u_pool.u_bank1_hdr1.u_ram ce_in", "u_pool.u_bank1_hdr2.u_ram ce_in", "u_pool.u_bank1_hdr3.u_ram ce_in",
+    "u_pool.u_bank1_desc.u_ram ce_in", "u_link.u_copy_deq.u_ram ren_in", "u_link.u_copy_deq.u_ram wen_in",
+    "u_link.u_copy_evict.u_ram ren_in", "u_link.u_copy_evict.u_ram wen_in"
+  };
+
+  wire [ENABLE_PINS-1:0] enables = {
+    dut.\u_link.u_copy_evict.u_ram .wen_in, dut.\u_link.u_copy_evict.u_ram .ren_in,
+    dut.\u_link.u_copy_deq.u_ram .wen_in, dut.\u_link.u_copy_deq.u_ram .ren_in,
+    dut.\u_pool.u_bank1_desc.u_ram .ce_in, dut.\u_pool.u_bank1_hdr3.u_ram .ce_in,
+    dut.\u_pool.u_bank1_hdr2.u_ram .ce_in, dut.\u_pool.u_bank1_hdr1.u_ram .ce_in,
+    dut.\u_pool.u_bank1_hdr0.u_ram .ce_in, dut.\u_pool.u_bank0_desc.u_ram .ce_in,
+    dut.\u_pool.u_bank0_hdr3.u_ram .ce_in, dut.\u_pool.u_bank0_hdr2.u_ram .ce_in,
+    dut.\u_pool.u_bank0_hdr1.u_ram .ce_in, dut.\u_pool.u_bank0_hdr0.u_ram .ce_in
+  };
+
+  bit enables_off = 0;
+  int enable_edges = 0;
+  int enable_ones [ENABLE_PINS];
+  int enable_unknowns [ENABLE_PINS];
+  int enable_failures = 0;
+
   function automatic int need(string name);
     int value;
     if (!$value$plusargs({name, "=%d"}, value)) begin
@@ -108,7 +134,30 @@ module fqs_scan_tb;
     done_count++;
   endtask
 
+  // Each pin is read a quarter period ahead of the rising edge, where every
+  // flop of both clocks has settled and nothing changes until the edge.
+  always @(negedge clk) begin
+    if (enables_off && done_count < CHAINS) begin
+      #(CLK_PERIOD / 4);
+      enable_edges++;
+      for (int pin = 0; pin < ENABLE_PINS; pin++) begin
+        if (enables[pin] === 1'b1) begin
+          if (enable_ones[pin] == 0) begin
+            $display("ERROR at %.1f ns: memory enable %s is 1 in shift", $realtime, ENABLE_NAMES[pin]);
+          end
+          enable_ones[pin]++;
+        end else if (enables[pin] !== 1'b0) begin
+          if (enable_unknowns[pin] == 0) begin
+            $display("ERROR at %.1f ns: memory enable %s is %b in shift", $realtime, ENABLE_NAMES[pin], enables[pin]);
+          end
+          enable_unknowns[pin]++;
+        end
+      end
+    end
+  end
+
   initial begin
+    enables_off = $test$plusargs("memory_enables_off");
     for (int chain = 0; chain < CHAINS; chain++) begin
       length[chain] = need($sformatf("chain%0d_length", chain));
       inverted[chain] = need($sformatf("chain%0d_inverted", chain)) != 0;
@@ -139,7 +188,27 @@ module fqs_scan_tb;
       end
     end
 
-    if (errors != 0) begin
+    if (enables_off) begin
+      for (int pin = 0; pin < ENABLE_PINS; pin++) begin
+        if (enable_ones[pin] != 0 || enable_unknowns[pin] != 0) begin
+          enable_failures++;
+          $display("FAILED ENABLE %s: 1 on %0d and unknown on %0d of %0d clk edges",
+                   ENABLE_NAMES[pin], enable_ones[pin], enable_unknowns[pin], enable_edges);
+        end
+      end
+      if (enable_edges < shifts) begin
+        enable_failures++;
+        $display("ERROR: memory enables read on %0d clk edges, expected at least %0d", enable_edges, shifts);
+      end
+      if (enable_failures == 0) begin
+        $display("SCAN memory enables: %0d pins at 0 on all %0d clk edges of the flush", ENABLE_PINS, enable_edges);
+      end
+    end
+
+    if (enable_failures != 0) begin
+      $display("SCAN FAIL: %0d mismatches, %0d memory enable failures in shift", errors, enable_failures);
+      $error("memory enabled in shift");
+    end else if (errors != 0) begin
       $display("SCAN FAIL: %0d mismatches", errors);
       $error("scan flush failed");
     end else begin
