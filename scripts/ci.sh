@@ -61,6 +61,7 @@ step "capture check fails on a synchronizer stage off its chain" tests/cases/sca
 step "ECO: patched copy" make eco-tree
 step "sign-off of the ECO: lock, design, bench" signoff_only lock,design,bench eco signoff/fqs_eco.toml
 step "spare cell check fails on a used cell left out of the ECO's list" tests/cases/spare_used_unlisted/run.sh
+step "scan hold run fails with a memory gate removed or ahead of the test multiplexer" tests/cases/eco_gate_removed/run.sh
 
 echo
 for name in "${failures[@]}"; do
