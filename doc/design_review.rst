@@ -475,8 +475,10 @@ gate delays were estimates, since no ECO layout existed yet.
      - The bench run that asserts ``scan_en`` runs on the final netlist in
        sign-off's gate-level simulation, and the scan flush on the ECO
        netlist asserts that no memory enable is on in any shift cycle.
-     - sign-off ``gatesim`` (run ``test=scan_hold`` on the final netlist);
-       ``make scan-flush-eco``, seen failing on release 2.0's final netlist
+     - sign-off ``gatesim`` (run ``test=scan_hold,seed=5`` on the final
+       netlist); the scan flush with its memory enable check among the own
+       checks of the ECO layout, seen failing on release 2.0's final netlist
+       (tests/cases/scan_memory_enable)
    * - T2
      - The spare cell check fails on any untied input or loaded output, so
        it fails on every used cell of the ECO layout. A used AO22x1 keeps
@@ -531,7 +533,9 @@ gate delays were estimates, since no ECO layout existed yet.
      - medium
      - The run also asserts ``scan_en`` while the memory test runs, and
        keeps the pool at its threshold with evictions in the window.
-     - bench run ``test=scan_hold`` and the fault that removes one gate
+     - bench run ``test=scan_hold,seed=5``, and sign-off's faults that take
+       the 256x128 wrapper's gate out or move it ahead of the multiplexer
+       (tests/cases/eco_gate_removed)
    * - T8
      - With every write dropped, a memory test run while ``scan_en`` is 1
        gives a result that depends on where its compare is strobed.
