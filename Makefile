@@ -334,7 +334,7 @@ ECO_CAPTURE_OPTIONS := --plusarg +mbist_preload
 # not start a whole run, and the own checks still run after a failed sign-off.
 # The two runs go one after the other, since side by side they ran out of memory.
 .PHONY: signoff own-checks memory-enables-2.0 $(OWN_CHECKS)
-signoff: views power-sources eco-views
+signoff: views power-sources eco-views eco-synth
 	@echo "signoff: release 2.0, then its ECO, logs in $(SIGNOFF_LOG) and $(ECO_SIGNOFF_LOG)"
 	@signoff run signoff/fqs.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).exit; cat $(SIGNOFF_LOG)
 	@signoff run signoff/fqs_eco.toml $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_LOG) 2>&1; echo $$? > $(ECO_SIGNOFF_LOG).exit; cat $(ECO_SIGNOFF_LOG)
