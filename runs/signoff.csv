@@ -20,3 +20,24 @@ fqs,setup_slack_ns,0.062551
 fqs,synth_cells,32476
 fqs,timed_endpoints,57450
 fqs,wire_length_um,503047
+fqs_eco,bench_cycles,17678
+fqs_eco,bench_dequeue_pct,100
+fqs_eco,bench_enqueue_pct,100
+fqs_eco,bench_eviction_pct,100
+fqs_eco,bench_restricted_eviction_pct,5.1
+fqs_eco,bench_restricted_window_evictions,1000
+fqs_eco,bench_virus_end_ns,16650
+fqs_eco,bench_virus_start_ns,2178.04
+fqs_eco,cell_area_um2,5384.2
+fqs_eco,core_area_um2,34357.5
+fqs_eco,die_area_um2,35179.5
+fqs_eco,excepted_endpoints,9552
+fqs_eco,exceptions,18
+fqs_eco,hold_slack_ns,0.006469
+fqs_eco,max_delays_ns,31.205
+fqs_eco,period_ns,1.205
+fqs_eco,power_mw,62.8164
+fqs_eco,setup_slack_ns,0.062546
+fqs_eco,synth_cells,33133
+fqs_eco,timed_endpoints,57436
+fqs_eco,wire_length_um,503205
