@@ -203,7 +203,9 @@ block. It differs from the release's configuration in these entries:
   shapes and order, the outline, and the wires and vias of M8 and M9;
 * goals of 0 cells added, removed, resized and moved, at most 80 nets
   rerouted, setup and hold, power and IR drop;
-* rebuilt entries for the ECO layout's own views in views/eco-2.1.
+* rebuilt entries for the ECO layout's own views in views/2.1;
+* faults that take the gate out of the 256x128 wrapper or move it ahead of
+  the test multiplexer, each of which must fail run ``test=scan_hold,seed=5``.
 
 ``make signoff`` rebuilds release 2.0 and the ECO from a clean checkout and
 runs both configurations, one after the other, and the project's own checks

@@ -9,8 +9,9 @@ and the sizes and margins they are derived from. Figures name the run that
 produced them, and the runs are recorded in runs/. It describes release
 2.0, which implements the block again from RTL that holds ``STATUS`` bit 2.
 Release 1.2 had added that bit as an ECO on the routed database of release
-1.1 (doc/eco.rst), and release 2.0 keeps release 1.2's outline, pins and
-macro placement.
+1.1 (doc/release_1.2.rst), and release 2.0 keeps release 1.2's outline,
+pins and macro placement. Release 2.1 holds the memory enables off in scan
+shift, as a metal-only ECO on release 2.0's layout (doc/eco.rst).
 
 Units
 -----
@@ -371,6 +372,8 @@ The memories are preset to 0 once the first load is in, the state that
 March C- leaves, since shifting writes them with enables from the chains.
 Without the preset they add unknown captures in the first loads, which the
 check counts and reports.
+On release 2.1's layout, whose memories are idle in shift, the check runs
+the memory test through the TAP before the first load and presets nothing.
 
 Spare cells
 -----------
