@@ -228,3 +228,21 @@ and a reset every shifted value is known, so shifting writes known words,
 and the memory models ignore a write whose enable or address is unknown.
 That check therefore does not tell the two releases apart; the scan flush
 with the memory enable check does.
+
+Run release-2.1
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit b4ebb46
+beside the lock, with an empty build folder and HOME, rebuilt release 2.0's
+layout and the ECO on it in 54 minutes 47 seconds (exit 0). Both final DEFs
+were byte for byte those of the workspace (release 2.0 19f868a5..., release
+2.1 26aee529...)::
+
+   SIGNOFF PASS fqs: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS fqs_eco: 32 passed; not applicable: antenna, levels
+   own checks: PASS, 9 checks
+   own checks: PASS, 10 checks
+
+Each configuration's lock check compared the project with the locked files,
+its record check found its figures within the bars of runs/signoff.csv
+(23 of 23 items each), and its goals passed (11 of 11 and 16 of 16).

@@ -32,3 +32,4 @@ release-2.0,views,sign-off extraction,62.6,0.0,6.5,0,0,0,18800,signoff_2.0.rst
 eco-2.1-first,eco,flow extraction one corner a session,-9.6,-9.6,,0,0,,18800,eco_2.1.rst
 eco-2.1,eco,flow extraction one corner a session,38.5,0.0,7.2,0,0,,18800,eco_2.1.rst
 record-2.1,eco,sign-off extraction,62.5,0.0,6.5,0,0,0,18800,eco_2.1.rst
+release-2.1,eco,sign-off extraction,62.5,0.0,6.5,0,0,0,18800,eco_2.1.rst
