@@ -17,7 +17,7 @@ plusargs in design.json.
    * - Id
      - Failing case
      - Severity
-     - Fix
+     - Proposed fix
      - Covered by
    * - R1
      - With no grants, 300 arrivals are spread so that bank 0 holds only
@@ -193,7 +193,7 @@ after them lists the cases that held.
    * - Id
      - Failing case
      - Severity
-     - Fix
+     - Proposed fix
      - Covered by
    * - E1
      - Threshold 100, occupancy 100, bit 1. ``presetn`` alone returns
@@ -329,7 +329,7 @@ are the faults found, each with the decision taken.
    * - Id
      - Failing case
      - Severity
-     - Fix
+     - Proposed fix
      - Covered by
    * - S1
      - The last stage repairs hold with the fast corner alone, so its setup
@@ -464,7 +464,7 @@ gate delays were estimates, since no ECO layout existed yet.
    * - Id
      - Failing case
      - Severity
-     - Fix
+     - Proposed fix
      - Covered by
    * - T1
      - Equivalence holds ``scan_en`` at 0, where every gate is a wire. An
@@ -558,3 +558,270 @@ gate delays were estimates, since no ECO layout existed yet.
      - The ECO stage first compares the rebuilt final DEF with the checksum
        of release 2.0's and stops on a difference.
      - ``make eco-layout``
+
+Derivative fqs_sq64
+-------------------
+
+The plan of the 64-subqueue derivative (doc/plan.rst, Derivative fqs_sq64)
+was reviewed with the requirements, the specification and that plan alone,
+before the floorplan script was changed for it. Wire delays in the rows are
+estimates at about 25 ohm and 0.13 fF per um on M2 and M3, and cell delays
+come from the kit's SS and FF Liberty files. Rows D1 to D9 are the faults
+found, and the table after them gives the decision taken on each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 46 6 26 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Proposed fix
+     - Covered by
+   * - D1
+     - Take groups of eight, the pool at its threshold, ``cur`` = 5 with Q[5]
+       empty, Q[17] holding one header with the oldest head time and Q[40]
+       holding three. In step n the arrival evicts the header of Q[17], so
+       the Interface specification (Core operation, part 3) picks 40, but the
+       nonempty flag of group 2 was registered at edge n-1 and is still 1, so
+       the two-level find enters a group with nothing to pick and either
+       picks nothing (``deq_nonempty`` then falls under a grant in every
+       cycle) or dequeues the header that was just evicted. The registered
+       oldest candidate fails in the same way. With H[2] = 10, H[5] = 12,
+       H[9] = 15 and two headers in Q[2], step n-1 evicts from 2 and sets
+       H[2] to n-1, yet the register of group 0 still names 2, so step n
+       evicts from 9 instead of 5 and telemetry reports the wrong subqueue
+       and wait time. Loading both registers from the next state instead
+       makes them depend on the pick of the same step, which puts the group
+       search behind the pick in one cycle, so the loop is not shortened and
+       the claim that neither change alters behaviour at the ports does not
+       hold as written.
+     - high
+     - Write the restructure into the plan before any layout run and give it
+       the same review, as the requirements ask for a change of
+       architecture. Load the group registers from the next state and apply
+       the victim of the current step as a same-cycle correction of its own
+       group (an 8-way OR of the victim's one-hot), and show which terms
+       arrive late. Keep the flat find unless a placed run shows the miss.
+     - Directed bench cases for both examples, run against the reference
+       model, and the sustained run with an eviction on every arrival on the
+       restructured RTL.
+   * - D2
+     - The synthesis estimate meets the clock with 4 ps to spare against the
+       derivative's own goal of +50 ps at SS, 46 ps short before placed wire
+       and the clock tree. The pick loop (victim search of about
+       five levels with NOR4xp25 rising at up to 80 ps, masking, stay test, a
+       six-level prefix find with its masking and select, one-hot fanout and
+       write enables) takes about 20 cell levels at 35 to 45 ps, so with the
+       SDFHx1 clock-to-output of about 95 ps, about 45 ps of setup and 36 ps
+       of uncertainty about 130 to 330 ps of the 1,205 ps remain for wire.
+       The farthest flow-state flop in the 165.8 by 78 um control area lies
+       about 122 um from its centre against about 104 um in release 2.0, and
+       one in the planned spill band of a strip about 194 um, so the round
+       trip grows from about 208 um to 244 um, or to about 390 um, which at
+       about 0.6 ps/um for buffered wire at SS (BUFx6f 41 to 55 ps at 5 to
+       20 fF) costs 20 to 110 ps more than in release 2.0. With two clock
+       gates per subqueue, a gate opened by the pick ends the loop at its
+       ENA pin, whose deadline after the clock tree comes earlier than a
+       flop's D by the gate's CLK to GCLK delay (about 120 to 150 ps for
+       ICGx1 at SS) and about 20 ps more setup, which an ideal-clock estimate
+       does not contain. If the loop misses, the RTL has no slower mode,
+       because the specification allows no pause in the pick, so the block
+       fails sign-off, and since the hash admits only 32, 64 or 128
+       subqueues there is no smaller count between the release and the
+       derivative to fall back to.
+     - high
+     - Move the deficit arithmetic out of the loop by computing D - length
+       and D + quantum - length for each subqueue from flops, so that the
+       loop ends at the write enables. Keep every flop of the loop (flow
+       state, age matrix, ``cur``, pick queue tail) in one placement region
+       around the pick logic. Open the flow-state clock gates from terms that
+       do not depend on the pick, or time their enables after the clock tree.
+       Set the +50 ps goal against a placed and clocked estimate, and state
+       that the derivative stops at 32 subqueues if the port-equivalent
+       restructure of D1 does not close either.
+     - Path reports of the pick loop and the victim search at SS after global
+       placement (the derivative's placed early check) and after clock tree
+       synthesis, and setup at SS in sign-off.
+   * - D3
+     - The control logic needs 8,542 / 0.60 = 14,237 um2 and the area south of
+       the cluster has 12,016 um2, so 1,332 um2 must go elsewhere. A placer
+       with a 60% target density moves cells into the nearest free space by
+       their connections, which is the foot of the three pin channels (17.7%)
+       and the space beside the descriptor column (two 42 um macros, 84.48 um
+       of the 168.5 um cluster height), and not the far ends of the edge
+       strips. The plan names no region or group that sends the spill to the
+       strips or keeps the pick loop out of them, and it plans flow-state
+       registers in the east strip near ``deq_nonempty`` and
+       ``deq_next_len``, although those outputs come from the pick queue.
+       The floorplan script's stop on a strip above the ceiling therefore
+       checks a split (the lower 80 um or so of both strips) that the placer
+       is never told to make.
+     - medium
+     - Place the loop-free logic (APB, TAP, MBIST, counters, telemetry
+       formatting) in a region of the free space next to the control area,
+       and keep ``fqs_flow_state``, ``fqs_drr`` and ``fqs_evict`` in a region
+       around the link memories. Put the pick-queue and status registers at
+       the east end of the control area. Record each region's density from
+       the derivative's global placement.
+     - The project's CI check of the placed design, extended to report the
+       density of each region and the region of every pick-loop cell after
+       global placement, and the floorplan report.
+   * - D4
+     - Taking release 2.0's early 64 mW as standard cells, scaling half of it
+       (clock and flops) by the 1.69 times more registers gives about 86 mW,
+       and scaling all of it by the 1.80 times more cells about 115 mW, and
+       the requirements' SRAM draw adds 36 mW (8 x 3.5 + 4 x 2.0), so the
+       virus takes about 122 to 151 mW against about 100 mW, through the same
+       15 bumps. Scaled by the same 1.34 to 1.80, release 2.0's early VSS
+       drop of 1.46% becomes 2.0 to 2.6% against the limit of 2.4%, before
+       the longer paths are counted. The east corners are 87 um from a VSS
+       bump against 61 um at release 2.0's northeast corner, and the east
+       strip ends 43 um beyond the last bump column against 28.5 um. Release
+       2.0's worst drop was already in the edge strips, and the spill now
+       nearly triples the east strip's cells (from about 380 to about 1,050 um2) at
+       the place farthest from a VSS bump, while the plan gives no estimate
+       before sign-off.
+     - medium
+     - Estimate IR on the derivative's first placement with its own activity
+       and the SRAM draw, as was done for release 1.1. Keep high-activity
+       logic out of the east strip, and lay the M7 straps at 4.32 um over the
+       whole 17 um strips and over the grown control area, since the M8 and
+       M9 mesh is already at its densest.
+     - An early IR estimate on the derivative's first placement, and the
+       sign-off IR check on the derivative's virus run, per rail.
+   * - D5
+     - The plan's own layout allowance counts about five hold buffers on each
+       of the 1,554 macro inputs (139 on each 256x128, 75 on each 256x64 and
+       146 on each 128x64 in the kit's LEF), about 7,770 cells or 10% of the
+       roughly 78,000 cells after layout. The derivative allows at most 1% of
+       the standard cells as hold cells, about 780, although the macros and
+       their 50 ps hold constraint in the kit's Liberty do not change. Either
+       the cap fails on the first routed run or hold repair is held back and
+       hold at FF fails on the macro inputs.
+     - medium
+     - Count the macro-input hold buffers apart, at the figure of release
+       2.0's routed run, and cap only the remaining repair, scaled from
+       release 2.0's measured count by the flop count.
+     - Hold repair report of the ``eco`` stage at FF and the project's check
+       that counts hold cells.
+   * - D6
+     - Equivalence of the derivative's netlist with its RTL holds
+       ``scan_en`` at 0, where the gate reduces to the functional enable, so
+       a netlist that had lost the gate or inverted its ``scan_en`` input is
+       still proved equal. The gate in a netlist is then checked only by the
+       scan flush on the final netlist, which runs outside CI, and the
+       ``scan_hold`` bench run checks the RTL alone.
+     - low
+     - Remove equivalence from the gate's proof in the plan. Add a check in CI
+       on the placed netlist that sets ``scan_en`` to 1 by case analysis,
+       with ``test_mode`` at 0 and at 1, and requires a constant 0 on the chip
+       enable of every pool macro and on the read and write enables of both
+       register files.
+     - That check in CI, and the flush's memory-enable check at sign-off.
+   * - D7
+     - CI of the release block takes about 10 minutes, and the derivative adds
+       the same kinds of checks on a netlist 1.8 times larger (58,419 against
+       32,488 cells), so run after the release's jobs they bring CI to about
+       28 minutes, and to about 20 minutes even with no growth, against the
+       aim of 20 minutes. The derivative's CI list also lacks the equivalence
+       of the last placed netlist with the RTL and the check of the placed
+       design against the floorplan and scan targets, which the requirements
+       ask for with the flow through global placement.
+     - low
+     - Run the two blocks' CI jobs in parallel and record the measured time
+       in runs/. Add the derivative's equivalence after global placement and
+       its floorplan and scan check.
+     - The CI run's own time and its list of checks.
+   * - D8
+     - The Interface specification states that ``NUM_SUBQUEUES`` is 32 and
+       gives the hash for 32, while the derivative has 64 subqueues and the
+       same ``ID`` (0x4651_5301) and ``IDCODE`` (0x1F05_1001). A flow key of
+       0x0000_0020 goes to subqueue 1 by the written formula (k[9:5] = 1) and
+       to subqueue 32 in the derivative (k[5:0] = 32), so telemetry reports an
+       index that the specification does not allow, and software cannot tell
+       the two blocks apart. The bench and model follow the package, so the
+       only written reference for the derivative's ports is wrong.
+     - low
+     - Give the derivative its own values in the specification (64
+       subqueues, the fold k[5:0] ^ k[11:6] ^ k[17:12] ^ k[23:18] ^ k[29:24]
+       ^ {4'b0, k[31:30]}, the telemetry index range) and a distinct ``ID``
+       and ``IDCODE`` version.
+     - A bench case that reads ``ID`` and ``IDCODE`` and sends flow keys that
+       map differently at 32 and 64 subqueues.
+   * - D9
+     - The strip densities in the derivative's table do not follow from the
+       plan's figures. The strips keep release 2.0's port cells (22.8% of
+       9.85 by 168.5 um, about 378 um2) and gain taps, so their own density is
+       about 13.4% rather than 12.1%, and half of the 1,332 um2 spill brings
+       each to about 36.5% rather than 38.3%. Release 2.0's southeast corner
+       was already 80 um from a VSS bump, so the comparison with 61 um holds
+       for its northeast corner only.
+     - low
+     - Compute the strip figures in the floorplan script and quote them from
+       its report, and correct the corner distances.
+     - The derivative's floorplan report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 95
+
+   * - Id
+     - Decision
+   * - D1
+     - The registered fallback is withdrawn from the plan. The flat find and search are kept, and any restructure of either loop gets review rows of its own before it is laid out.
+   * - D2
+     - Accepted as the derivative's main risk. The loops are read in the path reports after global placement and after the clock tree, and a miss after three attempts goes to the pending list with its cause.
+   * - D3
+     - The spill stays a density budget and not a fence. Global routing must show no overflow, and the placed densities are read from the congestion map of the first run before any region is added.
+   * - D4
+     - The flow's own IR estimate runs on the derivative's first placement, and the release goal is set from sign-off's figure per rail. The M7 straps over both strips are already at 4.32 um.
+   * - D5
+     - The limit stays at 1% of the standard cells, since release 2.0 needed 249 hold cells (0.65%) with its macro clock arrangement. The figure is read from the derivative's check.
+   * - D6
+     - Equivalence is not counted as a proof of the gate. The gate in the netlist is covered by the bench's scan_hold run in sign-off's gate-level simulation and by the scan flush's memory enable check on the final netlist.
+   * - D7
+     - The derivative's equivalence after global placement and its floorplan check join continuous integration, and the measured time is recorded with the release.
+   * - D8
+     - The specification gains the derivative's count, fold and identification values (ID 0x4651_5302, IDCODE 0x1F05_2001), set in the derivative's RTL patch and in a bench patch beside it.
+   * - D9
+     - The strip densities and corner distances are taken from the derivative's floorplan report and corrected in the plan.
+
+The cases that held were these.
+
+* The outline follows from the plan's figures. 21,843 um2 at 53% gives
+  41,213 um2, 3:2 gives 165.76 by 248.64 um, rounded to 165.780 by 248.670,
+  and the die of 167.940 by 250.830 um is 42,124 um2, 1.20 times release
+  2.0's and inside the goal of 41,703 to 42,546 um2.
+* The strips are (165.78 - 131.6) / 2 = 17.09 um wide, the area south of the
+  cluster is 248.67 - 168.5 = 80.17 um tall, and 12,016 um2 matches 165.78 by
+  78.07 um less the two link memories with their keep-outs (about 929 um2),
+  so 71.1% and the 1,332 um2 excess are right.
+* The scan growth is 10,136 x 0.0729 um2 (SDFHx1 1.35 um against DFFHQNx1
+  1.08 um on a 0.27 um row), the macro area is 13,202 um2 and the macro
+  inputs are 1,554, all as in the kit's LEF.
+* The 10,186 registers are 4,146 more than release 2.0's, and the 50
+  unscanned ones leave about 10,020 flops on 31 ``clk`` chains, 324 at most,
+  with room for about 2,400 more, while the TAP flops, the two reset
+  synchronizers and the spare flops stay off the chains as in release 2.0.
+* Hold on the enqueue inputs at FF holds with a larger tree. At 160 ps
+  latency the need is about 34 ps, and HB4xp67 gives about 38 ps (45 to 52 ps
+  at 2 fF in the FF Liberty).
+* The east outputs keep their 65% budget. From status registers at the east
+  end of the control area, clock-to-output (about 100 ps), up to 180 um of
+  wire (about 110 ps), the port buffer (about 60 ps) and 5% OCV take about
+  280 ps of the 386 ps left, and ``deq_grant`` into the pick queue fits in a
+  similar way.
+* The 168 um cluster gives 2,625 M6 tracks, and with 12 of every 84.375 taken
+  by the grid about 2,250 remain for the 1,152 bus wires.
+* The bump grid gives 3 columns and 5 rows, 8 VDD and 7 VSS, the top row at
+  y = 225 um lies on the die, and the northeast corner is 50.1 um from VDD and
+  87.1 um from VSS, as the plan states, counting bumps by their centres.
+* The pin shifts keep their tracks. The west and east shift of 21.6 um is 450
+  M4 pitches and rounds to 337 or 338 M6 pitches, and the south shift of
+  7.236 um rounds to 151 M5 pitches and 113 M7 pitches, with order and spacing
+  kept within each layer.
+* The ``scan_hold`` bench run covers the gate in the RTL in every mode, and the
+  flush's memory-enable check covers it in the final netlist.
+* The deficit bound, the victim guarantee at a threshold of 8 and the wait
+  time do not depend on the subqueue count.
