@@ -17,7 +17,7 @@ plusargs in design.json.
    * - Id
      - Failing case
      - Severity
-     - Proposed fix
+     - Fix
      - Covered by
    * - R1
      - With no grants, 300 arrivals are spread so that bank 0 holds only
@@ -193,7 +193,7 @@ after them lists the cases that held.
    * - Id
      - Failing case
      - Severity
-     - Proposed fix
+     - Fix
      - Covered by
    * - E1
      - Threshold 100, occupancy 100, bit 1. ``presetn`` alone returns
@@ -329,7 +329,7 @@ are the faults found, each with the decision taken.
    * - Id
      - Failing case
      - Severity
-     - Proposed fix
+     - Fix
      - Covered by
    * - S1
      - The last stage repairs hold with the fast corner alone, so its setup
@@ -464,7 +464,7 @@ gate delays were estimates, since no ECO layout existed yet.
    * - Id
      - Failing case
      - Severity
-     - Proposed fix
+     - Fix
      - Covered by
    * - T1
      - Equivalence holds ``scan_en`` at 0, where every gate is a wire. An
