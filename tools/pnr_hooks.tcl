@@ -10,3 +10,9 @@ proc extract_routed {rules} {
 proc repair_hold {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# The router times inputs of one gate that share a net as switching together,
+# which read 9 ps of setup below sign-off on one path. Sign-off times each alone.
+proc time_inputs_alone {} {
+    set_joint_inputs 0
+}
