@@ -178,7 +178,10 @@ export ECO_SETUP_MARGIN := 5
 # extraction may read above sign-off's (doc/plan.rst).
 export ECO_HOLD_MARGIN := 7
 export ECO_SLEW_MARGIN := 5
-ECO_ENV := $(STAGE_ENV) FAST_LIBS HOLD_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN
+# 1 times inputs on one net one at a time, as sign-off does (runs/setup_gap.rst).
+# Release 2.0 keeps 0, since its hold repair was made so.
+export ECO_INPUTS_ALONE := 0
+ECO_ENV := $(STAGE_ENV) FAST_LIBS HOLD_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_INPUTS_ALONE
 
 # setup and slew at the slow corner, then hold at the fast one, then the slow one again
 .PHONY: eco

@@ -28,6 +28,7 @@ proc extract_and_constrain {rules} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
+    if {$::env(ECO_INPUTS_ALONE)} { time_inputs_alone }
 }
 
 # Each net is known by its pins and the cells' masters, places and orientations.
