@@ -45,9 +45,14 @@ synth:
 		--env $(STAGE_ENV) -- env LIB_FILES="$(FLOW_LIBS)" LEF_FILES="$(FLOW_LEFS)" DONT_USE="$(SYNTH_DONT_USE)" \
 		RTL_FILES="$(RTL_FILES)" REPORT_DIR=$(FLOW_DIR) $(SYNTH) $(SYNTH_SCRIPT)
 
+# release keeps release 1.2's core and pins, sized takes the core from the
+# netlist and shifted moves the pins with their edges (doc/plan.rst)
+export FLOORPLAN_CORE ?= release
+export PIN_PLACEMENT ?= release
+
 floorplan: synth
 	@$(STAGE) --name floorplan --inputs $(NETLIST) flow/floorplan.tcl flow/pins.tcl views/eco/fqs.lef flow/read_design.tcl $(SDC_ALL) \
-		--outputs $(FLOW_DIR)/floorplan.odb --env $(STAGE_ENV) PORT_BUFFER -- $(PNR) flow/floorplan.tcl
+		--outputs $(FLOW_DIR)/floorplan.odb --env $(STAGE_ENV) PORT_BUFFER FLOORPLAN_CORE PIN_PLACEMENT -- $(PNR) flow/floorplan.tcl
 
 pdn: floorplan
 	@$(STAGE) --name pdn --inputs $(FLOW_DIR)/floorplan.def flow/pdn.tcl flow/read_design.tcl \
@@ -76,11 +81,13 @@ ci-flow: global-place
 		if grep -E '$(PNR_NO_MATCH)' $(FLOW_DIR)/checks_$$mode.log; then echo "ci-flow: a constraint matches nothing in $$mode"; exit 1; fi; \
 	done
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/global_place.def --record $(FLOW_DIR)/floorplan.rpt \
-		--lef $(FLOW_LEFS) --flow flow
+		--lef $(FLOW_LEFS) --flow flow $(FLOORPLAN_CHECK_OPTIONS)
+
+FLOORPLAN_CHECK_OPTIONS ?=
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/detail_place.def --record $(FLOW_DIR)/floorplan.rpt \
-		--lef $(FLOW_LEFS) --flow flow --placed --utilization 0.46 0.60
+		--lef $(FLOW_LEFS) --flow flow --placed --utilization 0.46 0.60 $(FLOORPLAN_CHECK_OPTIONS)
 
 POWER_SOURCES ?= signoff/power_sources.toml
 

@@ -58,13 +58,19 @@ set sized_width [expr {ceil($core_width / $site_width) * $site_width}]
 set sized_height [expr {ceil($core_height / $row_height) * $row_height}]
 
 # outline
-# The core is release 1.2's, so that the chip's floorplan and the block's abstract stay as released.
-set core_width 151.308
-set core_height 227.070
+# Release 2.0 keeps release 1.2's core, so that the chip's floorplan and the
+# block's abstract stay as released. The derivative takes the sized core.
+if {$env(FLOORPLAN_CORE) eq "sized"} {
+    set core_width $sized_width
+    set core_height $sized_height
+} else {
+    set core_width 151.308
+    set core_height 227.070
+}
 set taps [expr {($core_height / $row_height) * (2 + $core_width / $tap_pitch) * $tap_area}]
 set planned_utilization [expr {($netlist_area + $taps + $macro_area) / ($core_width * $core_height)}]
-puts [format "planned utilization in the release outline: %.1f%%, the netlist alone sizes a core of %.3f by %.3f um" \
-    [expr {100 * $planned_utilization}] $sized_width $sized_height]
+puts [format "planned utilization in the %s outline: %.1f%%, the netlist alone sizes a core of %.3f by %.3f um" \
+    $env(FLOORPLAN_CORE) [expr {100 * $planned_utilization}] $sized_width $sized_height]
 
 # pool cluster
 # Bank 1 stands ten M4 pitches below bank 0. Abutted, the lowest M4 pin of a
@@ -130,6 +136,13 @@ set channel_cells [expr {(1 + $repair_growth) * $pool_logic + $hold_buffers + $t
 set link_keepout [expr {2 * ($link_width + 2 * $halo) * ($link_height + 2 * $halo)}]
 set control_room [expr {$core_width * ($cluster_bottom - $halo - $margin) - $link_keepout}]
 set control_cells [expr {(1 + $repair_growth) * $control_logic + $tap_density * $control_room}]
+
+# The placer spreads to the ceiling, so control logic beyond what the area
+# below the cluster holds there goes to the two edge strips beside it.
+set control_spill [expr {max(0.0, $control_cells - $density_ceiling * $control_room)}]
+set control_cells [expr {$control_cells - $control_spill}]
+set west_cells [expr {$west_cells + $control_spill / 2}]
+set east_cells [expr {$east_cells + $control_spill / 2}]
 
 set densities [dict create \
     west [expr {$west_cells / $strip_room}] east [expr {$east_cells / $strip_room}] \
@@ -260,6 +273,7 @@ foreach {key value} [list \
     west_density [dict get $densities west] east_density [dict get $densities east] \
     channel_density [dict get $densities channels] control_density [dict get $densities control] \
     hold_buffers_um2 $hold_buffers control_cells_um2 $control_cells control_room_um2 $control_room \
+    control_spill_um2 $control_spill \
     cluster_x_um $cluster_x cluster_bottom_um $cluster_bottom cluster_top_um $cluster_top] {
     puts $record [format "%s %.3f" $key $value]
 }

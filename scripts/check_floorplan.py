@@ -140,27 +140,33 @@ def check_utilization(components, masters, record, low, high, faults, figures):
                       f"from {100 * PLANNED_UTILIZATION:.0f}%")
 
 
-def check_outline(die, rows, row_height, record, faults, figures):
+def check_outline(die, rows, row_height, record, outline, die_area, faults, figures):
     width, height = die[2] - die[0], die[3] - die[1]
     area = width * height
     figures["die"] = f"{width:.3f} x {height:.3f} um, {area:,.0f} um2"
-    if not DIE_AREA_UM2[0] <= area <= DIE_AREA_UM2[1]:
-        faults.append(f"die area {area:,.0f} um2 outside {DIE_AREA_UM2[0]:,.0f} to {DIE_AREA_UM2[1]:,.0f} um2")
+    if not die_area[0] <= area <= die_area[1]:
+        faults.append(f"die area {area:,.0f} um2 outside {die_area[0]:,.0f} to {die_area[1]:,.0f} um2")
 
-    core_width, core_height = RELEASE_CORE_UM
-    release_die = (0.0, 0.0, core_width + 2 * RELEASE_MARGIN_UM, core_height + 2 * RELEASE_MARGIN_UM)
-    if any(abs(found - wanted) > GRID / 2 for found, wanted in zip(die, release_die)):
-        faults.append(f"die {width:.3f} x {height:.3f} um, not release 1.2's "
-                      f"{release_die[2]:.3f} x {release_die[3]:.3f} um")
-    release_core = (RELEASE_MARGIN_UM, RELEASE_MARGIN_UM, RELEASE_MARGIN_UM + core_width, RELEASE_MARGIN_UM + core_height)
+    # release 1.2's core, or the core that the netlist sizes
+    if outline == "release":
+        core_width, core_height = RELEASE_CORE_UM
+        source = "release 1.2's"
+    else:
+        core_width, core_height = record["sized_core_width_um"], record["sized_core_height_um"]
+        source = "the sized"
+    wanted_die = (0.0, 0.0, core_width + 2 * RELEASE_MARGIN_UM, core_height + 2 * RELEASE_MARGIN_UM)
+    if any(abs(found - wanted) > GRID / 2 for found, wanted in zip(die, wanted_die)):
+        faults.append(f"die {width:.3f} x {height:.3f} um, not {source} "
+                      f"{wanted_die[2]:.3f} x {wanted_die[3]:.3f} um")
+    wanted_core = (RELEASE_MARGIN_UM, RELEASE_MARGIN_UM, RELEASE_MARGIN_UM + core_width, RELEASE_MARGIN_UM + core_height)
     if rows:
         span = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + row_height)
-        if any(abs(found - wanted) > GRID / 2 for found, wanted in zip(span, release_core)):
-            faults.append("rows span (" + " ".join(f"{value:.3f}" for value in span) + "), not release 1.2's core ("
-                          + " ".join(f"{value:.3f}" for value in release_core) + ")")
+        if any(abs(found - wanted) > GRID / 2 for found, wanted in zip(span, wanted_core)):
+            faults.append("rows span (" + " ".join(f"{value:.3f}" for value in span) + f"), not {source} core ("
+                          + " ".join(f"{value:.3f}" for value in wanted_core) + ")")
     if abs(record["core_width_um"] - core_width) > GRID / 2 or abs(record["core_height_um"] - core_height) > GRID / 2:
         faults.append(f"the record plans a core of {record['core_width_um']:.3f} x {record['core_height_um']:.3f} um, "
-                      f"not release 1.2's {core_width:.3f} x {core_height:.3f} um")
+                      f"not {source} {core_width:.3f} x {core_height:.3f} um")
     core_aspect = record["core_height_um"] / record["core_width_um"]
     if abs(core_aspect - ASPECT) > 0.01:
         faults.append(f"core aspect {core_aspect:.3f}, not {ASPECT}")
@@ -369,6 +375,9 @@ def main():
     parser.add_argument("--utilization", nargs=2, type=float, default=[0.525, 0.55],
                         help="bounds of the placed utilization")
     parser.add_argument("--placed", action="store_true", help="legal placement with stitched chains")
+    parser.add_argument("--outline", choices=["release", "sized"], default="release",
+                        help="release 1.2's core, or the core sized from the netlist")
+    parser.add_argument("--die-area", nargs=2, type=float, default=list(DIE_AREA_UM2), help="bounds in um2")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -379,7 +388,7 @@ def main():
     figures = {}
     check_utilization(components, masters, record, *args.utilization, faults, figures)
     row_height = masters["asap7sc7p5t"]["size"][1]
-    check_outline(die, layout["rows"], row_height, record, faults, figures)
+    check_outline(die, layout["rows"], row_height, record, args.outline, args.die_area, faults, figures)
     check_macros(components, masters, layout["rows"], row_height, faults, figures)
     check_keepouts(layout, masters, record["halo_um"], row_height, args.placed, faults)
     check_pins(pins, die, record, faults)

@@ -3,8 +3,9 @@
 
 fqs.def.gz is scan_swap.def without its nets and with enq_hdr[0]
 moved to the south edge. floorplan_over.rpt is floorplan.rpt with the
-control area planned at 65%, and floorplan_small.rpt plans the core of
-151.200 by 226.800 um that the re-spin's netlist alone would size.
+control area planned at 65%, floorplan_small.rpt plans the core of
+151.200 by 226.800 um that the re-spin's netlist alone would size, and
+floorplan_sized.rpt sizes the derivative's core of 165.780 by 248.670 um.
 """
 import gzip
 import pathlib
@@ -36,3 +37,10 @@ small, count = re.subn(r"^core_height_um \S+$", "core_height_um 226.800", small,
 if count != 1:
     sys.exit("make_case: no core_height_um in floorplan.rpt")
 (case / "floorplan_small.rpt").write_text(small)
+
+# the derivative's sized core, held against the release floorplan
+sized = re.sub(r"^sized_core_width_um \S+$", "sized_core_width_um 165.780", record, flags=re.M)
+sized, count = re.subn(r"^sized_core_height_um \S+$", "sized_core_height_um 248.670", sized, flags=re.M)
+if count != 1:
+    sys.exit("make_case: no sized_core_height_um in floorplan.rpt")
+(case / "floorplan_sized.rpt").write_text(sized)

@@ -3,7 +3,9 @@
 # floorplan, a second record plans the control area over its density ceiling,
 # and a third plans a core smaller than release 1.2's. The floorplan check must
 # fail on that pin alone with the first record, and on the pin and the one
-# planning fault with each of the others.
+# planning fault with the second and third. A fourth record sizes the
+# derivative's core, and held to the sized outline and the derivative's die
+# area the release floorplan must fail on each of its four outline faults.
 # make_case.py writes the inputs from a flow folder.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
@@ -13,10 +15,13 @@ lefs=("$lef_dir/asap7_tech_1x_201209.lef" "$lef_dir"/asap7sc7p5t_28_{R,L,SL}_1x_
     "$lef_dir/fakeram_256x128.lef" "$lef_dir/fakeram_256x64.lef" "$lef_dir/fakeregfile_128x64.lef")
 failed=0
 
+options=()
+
 expect_faults() {
   local record="$1" count="$2" output status
   shift 2
-  output=$(python3 scripts/check_floorplan.py --def "$case_dir/fqs.def.gz" --record "$record" --flow flow --lef "${lefs[@]}")
+  output=$(python3 scripts/check_floorplan.py --def "$case_dir/fqs.def.gz" --record "$record" --flow flow --lef "${lefs[@]}" \
+    "${options[@]}")
   status=$?
   echo "$output"
   local ok=1
@@ -38,8 +43,12 @@ expect_faults "$case_dir/floorplan_over.rpt" 2 'pin enq_hdr\[0\] .* is not on th
     'control area planned at 65.0%, over the 60% ceiling'
 expect_faults "$case_dir/floorplan_small.rpt" 2 'pin enq_hdr\[0\] .* is not on the west edge' \
     "the record plans a core of 151.200 x 226.800 um, not release 1.2's"
+options=(--outline sized --die-area 41703 42546)
+expect_faults "$case_dir/floorplan_sized.rpt" 5 'pin enq_hdr\[0\] .* is not on the west edge' \
+    'die area 35,179 um2 outside 41,703 to 42,546 um2' 'die 153.468 x 229.230 um, not the sized 167.940 x 250.830 um' \
+    'rows span .*, not the sized core' 'the record plans a core of 151.308 x 227.070 um, not the sized 165.780 x 248.670 um'
 if [ "$failed" -eq 0 ]; then
-  echo "floorplan_pin_edge: 3 passed, 0 failed"
+  echo "floorplan_pin_edge: 4 passed, 0 failed"
 else
   echo "floorplan_pin_edge: failed"
   exit 1
