@@ -197,6 +197,16 @@ set column_x [dict create \
     desc [expr {$cluster_x + 4 * $hdr_width + 3 * $channel}]]
 set column_orient [dict create 0 MY 1 R0 2 MY 3 R0 desc R0]
 
+# Columns 1 and 2 stand back to back, and their M4 obstructions need the
+# 72 nm spacing of wide metal. Where the track rounding leaves less, column 2
+# moves one M5 pitch further towards its pins.
+set wide_spacing 0.072
+set column1_x [between_tracks [dict get $column_x 1] $hdr_master R0]
+set column2_x [between_tracks [dict get $column_x 2] $hdr_master MY]
+if {$column2_x - $column1_x - $hdr_width < $wide_spacing - 1e-6} {
+    dict set column_x 2 [expr {[dict get $column_x 2] + $m5_pitch}]
+}
+
 set placed {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
