@@ -112,11 +112,13 @@ picture: spares
 ci:
 	scripts/ci.sh
 
+SIGNOFF_CONFIG ?= signoff/fqs.toml
+
 bench:
-	signoff run signoff/fqs.toml --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)-bench
 
 signoff-early: global-place
-	signoff run signoff/fqs.toml --early $(FLOW_DIR)/global_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/global_place.def --out $(SIGNOFF_OUT)-early
 
 # equivalence of the placed netlist with the RTL
 include tools/lec.mk
@@ -342,15 +344,17 @@ ECO_CAPTURE_OPTIONS := --plusarg +mbist_preload
 # OPEN passes only when every failing item is listed in signoff/pending. The
 # sign-off runs and the sub-makes sit on separate lines, so that make -n does
 # not start a whole run, and the own checks still run after a failed sign-off.
-# The two runs go one after the other, since side by side they ran out of memory.
+# The runs go one after the other, since side by side they ran out of memory.
 .PHONY: signoff own-checks memory-enables-2.0 $(OWN_CHECKS)
-signoff: views power-sources eco-views eco-synth
-	@echo "signoff: release 2.0, then its ECO, logs in $(SIGNOFF_LOG) and $(ECO_SIGNOFF_LOG)"
+signoff: views power-sources eco-views eco-synth sq64-views sq64-power-sources
+	@echo "signoff: release 2.0, its ECO and fqs_sq64, logs in $(SIGNOFF_LOG), $(ECO_SIGNOFF_LOG) and $(SQ64_SIGNOFF_LOG)"
 	@signoff run signoff/fqs.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).exit; cat $(SIGNOFF_LOG)
 	@signoff run signoff/fqs_eco.toml $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_LOG) 2>&1; echo $$? > $(ECO_SIGNOFF_LOG).exit; cat $(ECO_SIGNOFF_LOG)
+	@signoff run signoff/fqs_sq64.toml $(SIGNOFF_FLAGS) > $(SQ64_SIGNOFF_LOG) 2>&1; echo $$? > $(SQ64_SIGNOFF_LOG).exit; cat $(SQ64_SIGNOFF_LOG)
 	@echo "=== own checks of release 2.0"; $(MAKE) --no-print-directory own-checks; own=$$?; \
 	echo "=== own checks of release 2.1"; $(MAKE) --no-print-directory own-checks $(ECO_OWN) || own=1; \
-	for log in $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG); do \
+	echo "=== own checks of fqs_sq64"; $(MAKE) --no-print-directory sq64-own-checks || own=1; \
+	for log in $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(SQ64_SIGNOFF_LOG); do \
 		status=$$(cat $$log.exit); verdict=$$(tail -n 1 $$log); \
 		case "$$status:$$verdict" in \
 			"0:SIGNOFF PASS"*|"0:SIGNOFF OPEN"*) echo "signoff: $$verdict";; \
@@ -426,3 +430,34 @@ ir-maps:
 	@python3 scripts/ir_map.py --dir $(SIGNOFF_OUT)/ir --rail VDD=$(IR_VOLTS) VSS=0 --supply $(IR_VOLTS) \
 		--out '$(IR_MAPS)' --run '$(IR_MAP_RUN)' --limit $(IR_LIMITS)
 
+
+# derivative fqs_sq64: 64 subqueues in an outline of its own (doc/plan.rst),
+# built by the same targets in build/sq64 with the settings below
+SQ64_DIR ?= build/sq64
+SQ64_TREE := $(SQ64_DIR)/tree
+SQ64_PATCHES := $(ECO_PATCHES) sq64/rtl.patch sq64/bench.patch
+SQ64_RTL_FILES = $(addprefix $(SQ64_TREE)/,$(RTL_FILES))
+SQ64_SIGNOFF_LOG ?= build/signoff_sq64.log
+
+# Setup repair aims at 50 ps before routing and 40 ps on the routed layout,
+# for the goal of 50 ps at sign-off, which reads about 15 ps above the flow's
+# extraction (runs/setup_gap.rst, runs/sq64_closure.rst). Hold cells are at
+# most 1% of the standard cells, and the function's cells within 10% of
+# synthesis (doc/plan.rst, Derivative fqs_sq64).
+SQ64_SETTINGS = FLOW_DIR=$(SQ64_DIR)/flow VERIF_DIR=$(SQ64_DIR)/verif RTL_FILES="$(SQ64_RTL_FILES)" \
+	FLOORPLAN_CORE=sized PIN_PLACEMENT=shifted POWER_SOURCES=signoff/sq64/power_sources.toml ECO_INPUTS_ALONE=1 \
+	CTS_SETUP_MARGIN=50 GRT_SETUP_MARGIN=50 ECO_SETUP_MARGIN=40 \
+	FLOORPLAN_CHECK_OPTIONS="--outline sized --die-area 41605 42445" \
+	SIGNOFF_CONFIG=signoff/fqs_sq64.toml SIGNOFF_OUT=build/signoff/fqs_sq64 IR_MAPS=build/ir_maps_sq64/{rail}.png \
+	IR_MAP_RUN=build/signoff/fqs_sq64 IR_LIMITS="$(SQ64_IR_LIMITS)" MAX_HOLD_CELLS=650 MAX_FUNCTION_CELLS=64260 \
+	SCAN_OPTIONS="$(ECO_SCAN_OPTIONS)" CAPTURE_OPTIONS="$(ECO_CAPTURE_OPTIONS)" \
+	OWN_CHECKS="$(filter-out check-abstract,$(OWN_CHECKS))"
+SQ64_IR_LIMITS := VDD=2.4 VSS=2.4
+
+.PHONY: sq64-tree
+sq64-tree:
+	@python3 scripts/eco_tree.py --tree $(SQ64_TREE) $(SQ64_PATCHES)
+
+# make sq64-TARGET runs TARGET on the derivative
+sq64-%: sq64-tree
+	@$(MAKE) --no-print-directory $(SQ64_SETTINGS) $*

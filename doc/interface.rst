@@ -13,7 +13,9 @@ reports it on the telemetry port.
 
 This document defines what is seen at the ports and registers, cycle by cycle,
 so that a reference model and a testbench can be written from it alone.
-``NUM_SUBQUEUES`` is 32 (written N below).
+``NUM_SUBQUEUES`` is 32 (written N below). The derivative ``fqs_sq64`` has
+the same ports, registers and timing with N = 64 and identification values
+of its own, given where each is defined.
 
 Ports
 -----
@@ -216,6 +218,9 @@ The subqueue of an arrival is the flow key folded by XOR into log2(N) bits:
 the key is cut into fields of log2(N) bits from bit 0 upward, the last field
 padded with zeros above bit 31, and all fields are XORed. For N = 32 the index
 is ``k[4:0] ^ k[9:5] ^ k[14:10] ^ k[19:15] ^ k[24:20] ^ k[29:25] ^ {3'b0, k[31:30]}``.
+For N = 64 (``fqs_sq64``) it is
+``k[5:0] ^ k[11:6] ^ k[17:12] ^ k[23:18] ^ k[29:24] ^ {4'b0, k[31:30]}``, so
+the telemetry subqueue index runs from 0 to 63.
 
 Core operation
 --------------
@@ -363,7 +368,7 @@ byte offsets. Registers not listed read 0 and complete with ``apb_pslverr``.
      - ``ID``
      - RO
      - 0x4651_5301
-     - identification
+     - identification (0x4651_5302 in ``fqs_sq64``)
    * - 0x004
      - ``QUANTUM``
      - RW
@@ -518,7 +523,7 @@ belong to the chip.
      - Data register
    * - ``IDCODE``
      - 0001
-     - 32 bits, 0x1F05_1001, selected after reset
+     - 32 bits, 0x1F05_1001 (0x1F05_2001 in ``fqs_sq64``), selected after reset
    * - ``MBIST_CTRL``
      - 1000
      - 1 bit, run request

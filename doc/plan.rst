@@ -442,45 +442,44 @@ pins and targets. Its RTL is release 2.0's with release 2.1's change (memory
 enables held off while ``scan_en`` is asserted, now synthesized rather than
 made from spare cells) and the derivative's patch in sq64/, which sets
 ``NUM_SUBQUEUES`` to 64. The bench and the model take the count from the
-package and are not patched. ``make sq64-tree`` copies the design and bench
-to build/sq64/tree and applies eco/rtl.patch, eco/bench.patch and
-sq64/rtl.patch in that order, and every derivative target runs the release
+package. ``make sq64-tree`` copies the design and bench to build/sq64/tree
+and applies eco/rtl.patch, eco/bench.patch, sq64/rtl.patch and
+sq64/bench.patch in that order, and every derivative target runs the release
 flow in build/sq64/flow with the derivative's settings. The top module stays
 ``fqs``, with the same ports.
 
-Synthesis of the derivative gives 58,419 cells (10,186 registers, 128 clock
-gates) and 20,604 um2 with the macros, against 32,488 cells (6,040 registers,
+Synthesis of the derivative gives 57,774 cells (10,186 registers, 128 clock
+gates) and 20,554 um2 with the macros, against 32,488 cells (6,040 registers,
 64 clock gates) for release 2.0. The flow state holds 3,984 registers and
 the eviction logic, with its age matrix, 3,233. The synthesis estimate of the
-layout meets the clock with 4 ps to spare, and its latest path runs from the
-dequeue's pending subqueue through the single-entry flags into a subqueue's
-flow state.
+layout meets the clock with 1 ps to spare, and its latest path runs from a
+subqueue's nonempty flag through the pick into another subqueue's head slot.
 
 The two one-cycle loops keep their structure. The pick loop gains one level
 in the prefix OR of the round-robin find (six instead of five) and a 64-way
 instead of a 32-way multiplexer for the head slot and length, and the
-victim search compares 64 heads through the age matrix. If either misses at
-placement, the loop is restructured in the derivative's patch. The find
-then works in two levels (eight groups of eight, with a registered nonempty
-flag for each group), and the victim search keeps a registered oldest
-candidate for each group. Neither change alters behaviour at the ports.
+victim search compares 64 heads through the age matrix. A registered group
+flag or group candidate would act on the state of the step before, and pick
+an emptied subqueue or the wrong victim (review row D1), so neither loop is
+restructured unless a placed run shows a miss, and then only after review
+rows of its own.
 
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
 
 The floorplan script sizes the derivative's core from its own netlist, as
 for release 1.1, and does not keep release 1.2's outline. The netlist
-entering placement takes 21,843 um2: 7,670 um2 of synthesized cells, 739
-um2 of scan growth for 10,136 flops, 232 um2 of taps and 13,202 um2 of
-macros. At 53% and 3:2 that gives a core of 165.780 by 248.670 um and a die
-of 167.940 by 250.830 um (42,124 um2, 1.20 times release 2.0's). The
-sign-off goal on ``die_area_um2`` is 41,703 to 42,546 um2 (1%), and the
+entering placement takes 21,792 um2: 7,620 um2 of synthesized cells, 739
+um2 of scan growth for 10,136 flops, 231 um2 of taps and 13,202 um2 of
+macros. At 53% and 3:2 that gives a core of 165.564 by 248.400 um and a die
+of 167.724 by 250.560 um (42,025 um2, 1.19 times release 2.0's). The
+sign-off goal on ``die_area_um2`` is 41,605 to 42,445 um2 (1%), and the
 floorplan check holds the same range.
 
 The pool cluster keeps its five columns, its 16 um pin channels and its
 place at the top of the core, centred in the wider die, so each edge strip
-is 17.09 um wide instead of 9.85. The cluster is still 168.5 um tall, and
-the area south of it grows from 58.5 to 80.1 um. The two 576-bit buses keep
+is 16.98 um wide instead of 9.85. The cluster is still 168.5 um tall, and
+the area south of it grows from 58.5 to 79.8 um. The two 576-bit buses keep
 M6 over the cluster, where the grid leaves about 2,250 of 2,625 tracks.
 
 .. list-table::
@@ -490,28 +489,31 @@ M6 over the cluster, where the grid leaves about 2,250 of 2,625 tracks.
      - Size
      - Density at the end of the flow
    * - west and east strips
-     - 17.09 um wide
-     - 12.1% and 12.2% with their own cells, 38.3% with the control spill
+     - 16.98 um wide
+     - 38.3% each with the control spill
    * - pin channels of the cluster
      - 6,065 um2
      - 17.7%
    * - control area below the cluster
-     - 12,016 um2 outside the link memories
-     - 71.1% alone, 60% with the spill
+     - 11,951 um2 outside the link memories
+     - 60% after the spill
 
-The control logic at 64 subqueues (8,542 um2 with growth and taps) is more
+The control logic at 64 subqueues (8,485 um2 with growth and taps) is more
 than the area south of the cluster holds at the 60% ceiling. The placer
-spreads to a density of 60%, so the excess (1,332 um2) is planned into the
-two edge strips, which have the room, and the flow-state registers of the
-subqueues nearest the east strip sit closest to ``deq_nonempty`` and
-``deq_next_len``. The floorplan script computes this spill, and stops if a
-strip would then exceed the ceiling.
+spreads to a density of 60%, so the excess (1,314 um2) is budgeted to the
+two edge strips, which have the room. No region or fence sends it there,
+and the placer may put it at the foot of the pin channels instead (review
+row D3), so the budget is judged by the global router's overflow. The
+floorplan script computes the spill and stops if a strip would then exceed
+the ceiling. Its report (floorplan.rpt) gives the figures of the table.
 
 Pins keep the edges, layers, shapes, order and spacing of release 1.2's
 abstract. The west and east pins keep their distance from the top edge, so
 they still face the cluster, and the south pins keep their distance from the
-die's vertical centre line. Shifts are rounded to a multiple of the layer
-pitches, so every pin stays on its tracks.
+die's vertical centre line. Shifts are rounded to whole steps of 0.192 um, a
+multiple of the M4 to M7 track pitches, so every pin stays on its tracks.
+The west and east pins move up by 21.312 um and the south pins east by
+7.104 um.
 
 Power and clock
 ~~~~~~~~~~~~~~~
@@ -522,7 +524,9 @@ um from the southwest corner, VDD and VSS alternating) gives three columns
 and five rows on the larger die, eight VDD and seven VSS as before, and the
 top row now lies on the die. The east strip is 43 um from the third bump
 column, so the northeast and southeast corners are about 50 um from a VDD
-bump and about 87 um from a VSS bump, against 29 and 61 um in release 2.0.
+bump and about 87 um from a VSS bump. In release 2.0 the northeast corner
+was 29 and 61 um from them, and the southeast corner already 80 um from a
+VSS bump.
 The feed points are written by scripts/power_sources.py into
 signoff/sq64/power_sources.toml. The virus power rises with the 4,146 more
 registers and 64 more clock gates, and the drop is judged against the
@@ -531,7 +535,7 @@ locked 2.4% per rail. The release goal is set from the measured figure.
 The clock tree settings are release 2.0's. The tree takes about 10,200
 sinks and 128 gates, so its insertion delay and the hold repair at FF are
 read from the derivative's own runs, with at most 1% of the standard cells
-as hold cells. Scan stitches 32 chains of at most 400 flops, about 320 on
+as hold cells (release 2.0 needed 249, 0.65%). Scan stitches 32 chains of at most 400 flops, about 320 on
 each ``clk`` chain. Spare cells follow release 2.0's rule (0.5 to 1% of the
 cells where the 30 um rule allows, every cell within 30 um of a group).
 
@@ -541,12 +545,17 @@ Verification and sign-off
 signoff/fqs_sq64.toml signs the derivative off with the locked limits of
 fqs_sq64 and goals of its own: the die area above, setup at SS of at least
 +50 ps and hold at FF of at least +5 ps in every mode, and coverage and
-mutant bars as for release 2.1. The gate is proved in the RTL by equivalence
-of the derivative's netlist with its RTL, by the ``scan_hold`` run in the
-bench, and by the scan flush's memory-enable check on the final netlist.
+mutant bars as for release 2.1. Equivalence holds ``scan_en`` at 0, where
+the gate is a wire, so it proves the rest of the netlist but not the gate
+(review row D6). The gate is covered by the ``scan_hold`` run of the bench
+on the RTL and in sign-off's gate-level simulation of the final netlist, and
+by the scan flush's memory-enable check on the final netlist. The derivative
+has its own ``ID`` (0x4651_5302) and ``IDCODE`` (0x1F05_2001), set in
+sq64/rtl.patch, and sq64/bench.patch gives the bench the same values.
 ``make signoff`` signs off release 2.0, its ECO 2.1 and fqs_sq64 one after
 the other. Continuous integration adds the derivative's lock, design and
-bench checks and its placed early check.
+bench checks, its flow through global placement with the floorplan check,
+the equivalence of its placed netlist and its placed early check.
 
 Release 2.0's flow reads setup about 24 ps below sign-off at SS. The cause
 is taken from one path in both reports before closure at 64 subqueues, and

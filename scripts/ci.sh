@@ -35,10 +35,11 @@ signoff_only() {
 }
 
 signoff_early() {
-  signoff run signoff/fqs.toml --early build/flow/global_place.def > build/ci-signoff-early.log 2>&1
+  local config="${1:-signoff/fqs.toml}" flow="${2:-build/flow}" log="build/ci-signoff-early${3:+-$3}.log"
+  signoff run "$config" --early "$flow/global_place.def" > "$log" 2>&1
   local status=$?
-  tail -n 40 build/ci-signoff-early.log
-  [ $status -eq 0 ] && verdict build/ci-signoff-early.log
+  tail -n 40 "$log"
+  [ $status -eq 0 ] && verdict "$log"
 }
 
 step "sign-off: lock, design, bench, coverage, mutants" signoff_only lock,design,bench,coverage,mutants function
@@ -62,6 +63,11 @@ step "ECO: patched copy" make eco-tree
 step "sign-off of the ECO: lock, design, bench" signoff_only lock,design,bench eco signoff/fqs_eco.toml
 step "spare cell check fails on a used cell left out of the ECO's list" tests/cases/spare_used_unlisted/run.sh
 step "scan hold run fails with a memory gate removed or ahead of the test multiplexer" tests/cases/eco_gate_removed/run.sh
+step "fqs_sq64: patched copy" make sq64-tree
+step "sign-off of fqs_sq64: lock, design, bench" signoff_only lock,design,bench sq64 signoff/fqs_sq64.toml
+step "fqs_sq64: flow through global placement" make sq64-ci-flow
+step "fqs_sq64: equivalence of the placed netlist" make sq64-lec
+step "sign-off of fqs_sq64: early, on the placed layout" signoff_early signoff/fqs_sq64.toml build/sq64/flow sq64
 
 echo
 for name in "${failures[@]}"; do

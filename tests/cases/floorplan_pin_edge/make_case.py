@@ -5,7 +5,7 @@ fqs.def.gz is scan_swap.def without its nets and with enq_hdr[0]
 moved to the south edge. floorplan_over.rpt is floorplan.rpt with the
 control area planned at 65%, floorplan_small.rpt plans the core of
 151.200 by 226.800 um that the re-spin's netlist alone would size, and
-floorplan_sized.rpt sizes the derivative's core of 165.780 by 248.670 um.
+floorplan_sized.rpt sizes the derivative's core of 165.564 by 248.400 um.
 """
 import gzip
 import pathlib
@@ -39,8 +39,8 @@ if count != 1:
 (case / "floorplan_small.rpt").write_text(small)
 
 # the derivative's sized core, held against the release floorplan
-sized = re.sub(r"^sized_core_width_um \S+$", "sized_core_width_um 165.780", record, flags=re.M)
-sized, count = re.subn(r"^sized_core_height_um \S+$", "sized_core_height_um 248.670", sized, flags=re.M)
+sized = re.sub(r"^sized_core_width_um \S+$", "sized_core_width_um 165.564", record, flags=re.M)
+sized, count = re.subn(r"^sized_core_height_um \S+$", "sized_core_height_um 248.400", sized, flags=re.M)
 if count != 1:
     sys.exit("make_case: no sized_core_height_um in floorplan.rpt")
 (case / "floorplan_sized.rpt").write_text(sized)

@@ -43,10 +43,10 @@ expect_faults "$case_dir/floorplan_over.rpt" 2 'pin enq_hdr\[0\] .* is not on th
     'control area planned at 65.0%, over the 60% ceiling'
 expect_faults "$case_dir/floorplan_small.rpt" 2 'pin enq_hdr\[0\] .* is not on the west edge' \
     "the record plans a core of 151.200 x 226.800 um, not release 1.2's"
-options=(--outline sized --die-area 41703 42546)
+options=(--outline sized --die-area 41605 42445)
 expect_faults "$case_dir/floorplan_sized.rpt" 5 'pin enq_hdr\[0\] .* is not on the west edge' \
-    'die area 35,179 um2 outside 41,703 to 42,546 um2' 'die 153.468 x 229.230 um, not the sized 167.940 x 250.830 um' \
-    'rows span .*, not the sized core' 'the record plans a core of 151.308 x 227.070 um, not the sized 165.780 x 248.670 um'
+    'die area 35,179 um2 outside 41,605 to 42,445 um2' 'die 153.468 x 229.230 um, not the sized 167.724 x 250.560 um' \
+    'rows span .*, not the sized core' 'the record plans a core of 151.308 x 227.070 um, not the sized 165.564 x 248.400 um'
 if [ "$failed" -eq 0 ]; then
   echo "floorplan_pin_edge: 4 passed, 0 failed"
 else
