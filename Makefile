@@ -66,9 +66,13 @@ global-place: scan
 	@$(STAGE) --name global_place --inputs $(FLOW_DIR)/scan_swap.def flow/global_place.tcl flow/read_design.tcl $(SDC_ALL) \
 		--outputs $(FLOW_DIR)/global_place.odb --env $(STAGE_ENV) -- $(PNR) flow/global_place.tcl
 
+# location orders each chain by place alone, domain keeps the flops of one
+# clock net together along it (flow/scan_stitch.tcl)
+export SCAN_ORDER ?= location
+
 place: global-place
 	@$(STAGE) --name scan_stitch --inputs $(FLOW_DIR)/global_place.def flow/scan_stitch.tcl flow/read_design.tcl $(SDC_ALL) \
-		--outputs $(FLOW_DIR)/scan_stitch.odb --env $(STAGE_ENV) -- $(PNR) flow/scan_stitch.tcl
+		--outputs $(FLOW_DIR)/scan_stitch.odb --env $(STAGE_ENV) SCAN_ORDER -- $(PNR) flow/scan_stitch.tcl
 	@$(STAGE) --name detail_place --inputs $(FLOW_DIR)/scan_stitch.def flow/detail_place.tcl flow/read_design.tcl $(SDC_ALL) \
 		--outputs $(FLOW_DIR)/detail_place.odb --env $(STAGE_ENV) PORT_HOLD_BUFFER PORT_HOLD_INPUTS -- $(PNR) flow/detail_place.tcl
 
@@ -442,14 +446,14 @@ SQ64_SIGNOFF_LOG ?= build/signoff_sq64.log
 # Setup repair aims at 50 ps before routing and 40 ps on the routed layout,
 # for the goal of 50 ps at sign-off, which reads about 15 ps above the flow's
 # extraction (runs/setup_gap.rst, runs/sq64_closure.rst). Hold cells are at
-# most 1% of the standard cells, and the function's cells within 10% of
-# synthesis (doc/plan.rst, Derivative fqs_sq64).
+# most 1% of the standard cells, and the standard cells at most 20% above
+# synthesis's 57,774 (doc/plan.rst, Derivative fqs_sq64).
 SQ64_SETTINGS = FLOW_DIR=$(SQ64_DIR)/flow VERIF_DIR=$(SQ64_DIR)/verif RTL_FILES="$(SQ64_RTL_FILES)" \
 	FLOORPLAN_CORE=sized PIN_PLACEMENT=shifted POWER_SOURCES=signoff/sq64/power_sources.toml ECO_INPUTS_ALONE=1 \
-	CTS_SETUP_MARGIN=50 GRT_SETUP_MARGIN=50 ECO_SETUP_MARGIN=40 \
+	CTS_SETUP_MARGIN=50 GRT_SETUP_MARGIN=50 ECO_SETUP_MARGIN=40 SCAN_ORDER=domain \
 	FLOORPLAN_CHECK_OPTIONS="--outline sized --die-area 41605 42445" \
 	SIGNOFF_CONFIG=signoff/fqs_sq64.toml SIGNOFF_OUT=build/signoff/fqs_sq64 IR_MAPS=build/ir_maps_sq64/{rail}.png \
-	IR_MAP_RUN=build/signoff/fqs_sq64 IR_LIMITS="$(SQ64_IR_LIMITS)" MAX_HOLD_CELLS=650 MAX_FUNCTION_CELLS=64260 \
+	IR_MAP_RUN=build/signoff/fqs_sq64 IR_LIMITS="$(SQ64_IR_LIMITS)" MAX_HOLD_CELLS=690 MAX_FUNCTION_CELLS=69329 \
 	SCAN_OPTIONS="$(ECO_SCAN_OPTIONS)" CAPTURE_OPTIONS="$(ECO_CAPTURE_OPTIONS)" \
 	OWN_CHECKS="$(filter-out check-abstract,$(OWN_CHECKS))"
 SQ64_IR_LIMITS := VDD=2.4 VSS=2.4

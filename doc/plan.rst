@@ -535,8 +535,15 @@ locked 2.4% per rail. The release goal is set from the measured figure.
 The clock tree settings are release 2.0's. The tree takes about 10,200
 sinks and 128 gates, so its insertion delay and the hold repair at FF are
 read from the derivative's own runs, with at most 1% of the standard cells
-as hold cells (release 2.0 needed 249, 0.65%). Scan stitches 32 chains of at most 400 flops, about 320 on
-each ``clk`` chain. Spare cells follow release 2.0's rule (0.5 to 1% of the
+as hold cells (release 2.0 needed 249, 0.65%). Standard cells other than
+spares and taps may grow 20% over synthesis, against 17.3% on release 2.0
+(32,488 to 38,122). Scan stitches 32 chains of at most 400 flops, about 320 on
+each ``clk`` chain. A chain hop between flops behind different clock gates
+sees the gates' skew. On the first derivative layouts 404 of the 421 hold
+cells on scan inputs sat on such hops, which were 4,492 of the 10,130 hops,
+so the derivative's stitch (``SCAN_ORDER=domain``) takes the flops of one
+clock net together within each half slice of a chain, the nets in the order
+of their mean height. Hold cells fell from 699 to 106 (runs/sq64_closure.rst). Spare cells follow release 2.0's rule (0.5 to 1% of the
 cells where the 30 um rule allows, every cell within 30 um of a group).
 
 Verification and sign-off

@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
         error "scan flop $name is clocked by $clock"
     }
     lassign [$inst getLocation] x y
-    dict lappend flops $clock [list $inst $x $y]
+    dict lappend flops $clock [list $inst $x $y [[[$inst findITerm CLK] getNet] getName]]
 }
 
 # A flop whose data comes from another clock's register is a synchronizer's
@@ -49,6 +49,27 @@ proc first_stage {inst clock} {
     return 0
 }
 
+# A hop between flops behind different clock gates sees the gates' skew, and
+# at 64 subqueues 404 of 421 hold cells on scan inputs sat on such hops.
+# Ordered by domain, a half slice takes the flops of one clock net together,
+# the nets in the order of their mean height.
+proc order_by_domain {members decreasing} {
+    set sum {}
+    set count {}
+    foreach member $members {
+        lassign $member inst x y domain
+        dict incr count $domain
+        dict set sum $domain [expr {([dict exists $sum $domain] ? [dict get $sum $domain] : 0) + $y}]
+    }
+    set keyed [lmap member $members {
+        set domain [lindex $member 3]
+        list {*}$member [expr {double([dict get $sum $domain]) / [dict get $count $domain]}]
+    }]
+    set keyed [lsort -index 3 $keyed]
+    set keyed [lsort -real {*}[expr {$decreasing ? "-decreasing" : ""}] -index 4 $keyed]
+    lmap member $keyed { lrange $member 0 3 }
+}
+
 # Each chain takes a vertical slice of its flops, up the left half and down the
 # right half, so it starts and ends near the south edge where its ports are.
 proc order_chain {members} {
@@ -56,6 +77,10 @@ proc order_chain {members} {
     set half [expr {[llength $members] / 2}]
     set up [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]
     set down [lsort -integer -decreasing -index 2 [lrange $members $half end]]
+    if {$::env(SCAN_ORDER) eq "domain"} {
+        set up [order_by_domain $up 0]
+        set down [order_by_domain $down 1]
+    }
     lmap member [concat $up $down] { lindex $member 0 }
 }
 
