@@ -1,0 +1,119 @@
+Closure of the derivative fqs_sq64
+==================================
+
+The derivative was taken from its netlist to GDS in four flow runs, each
+with ``make sq64-views`` at eight threads, and timed once by a partial
+sign-off before the record run. The flow's own readings are those of
+``eco_check`` at SS and of the ``eco`` stage at FF, with gate inputs timed
+alone (``ECO_INPUTS_ALONE=1``, runs/setup_gap.rst).
+
+First route
+-----------
+
+Run sq64-route-1 used release 2.0's settings in the sized outline. Detailed
+routing stopped with two M4 spacing markers that no net could clear:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+   	srcs: inst:u_pool.u_bank1_hdr1.u_ram inst:u_pool.u_bank1_hdr2.u_ram
+   	bbox = (67.5760, 81.1680) - (67.6160, 165.1680) on Layer M4
+
+Header columns 1 and 2 stand back to back, and rounding each towards its
+pins between M5 tracks had left their M4 obstructions 40 nm apart, under
+the 72 nm that wide metal needs. In release 2.0 they stand 88 nm apart. The
+floorplan now moves column 2 one M5 pitch further towards its pins where the
+rounding leaves less than 72 nm, which leaves release 2.0's columns where
+they were. The netlist of this run was also made before the derivative's
+identification values, which changed synthesis from 58,419 to 57,774 cells.
+
+Repair margins
+--------------
+
+Run sq64-a routed clean with release 2.0's repair margins (10 ps of setup
+at the clock tree and global route, 5 ps in the routed ECO). Its worst end
+was the enable of a flow-state clock gate, whose deadline comes a gate delay
+earlier than a flop's, as review row D2 expected:
+
+.. code-block:: text
+
+   u_flow.g_subq[23].u_gate.u_icg/ENA (ICGx2_ASAP7_75t_SL) 1279.24 1267.92   11.32 (MET)
+
+A partial sign-off of the same layout (``--only slack,electrical``, run
+sq64-slack1) read +35.7 ps of setup at SS on that end and +5.8 ps of hold
+at FF on ``enq_hdr[312]``. The repair had stopped at its margin, and
+sign-off reads about 24 ps above the flow here, so the derivative's margins
+were raised to 50 ps before routing and 40 ps on the routed layout (run
+sq64-m). The flow then read +73.9 ps at SS.
+
+Scan order
+----------
+
+Run sq64-m held 699 hold cells, 1.01% of the standard cells, against the
+limit of 1%. A trace of the final DEF put 421 of them on scan inputs, and
+404 of those on a hop between flops under different clock nets (a clock
+gate's output or the root):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain hops
+     - Without a hold cell
+     - With a hold cell
+   * - within one clock net
+     - 5,621
+     - 17
+   * - between clock nets
+     - 4,088
+     - 404
+
+Such a hop sees the skew between the gated branches. The derivative's
+stitch (``SCAN_ORDER=domain``) keeps the flops of one clock net together
+within each half slice of a chain, the nets in the order of their mean
+height. Run sq64-b then held 106 hold cells, and setup rose as well, since
+the placement and the tree changed with the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup SS, flow (ps)
+     - Hold FF, flow (ps)
+     - Hold cells
+     - Standard cells
+     - Edges over adjusted capacity
+     - Router markers
+   * - sq64-a
+     - +11.3
+     - +6.8
+     - not counted
+     - not counted
+     - 1,204
+     - 0
+   * - sq64-m
+     - +73.9
+     - +7.1
+     - 699
+     - 68,438
+     - 569
+     - 0
+   * - sq64-b
+     - +90.2
+     - +7.1
+     - 106
+     - 68,532
+     - 435
+     - 0
+
+Every gcell edge over its adjusted capacity still had free tracks. Release
+2.0 had 216 such edges. The flow's IR estimate on the placement of run
+sq64-b, scaled to 64 mW, read 0.77% on VDD and 0.57% on VSS.
+
+The standard cells grew 18.6% over synthesis (57,774 to 68,532), against
+17.3% on release 2.0, mostly from the port buffers, the clock tree and the
+repair towards the larger margins. The SLVT share rose from 10.7% in run
+sq64-a to 21.7%, within the 25% allowed.
+
+Not checked: the first route's timing, which stopped before its reports, and
+the hold cells and cell counts of run sq64-a, whose layout was overwritten
+by run sq64-m.
