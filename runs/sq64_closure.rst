@@ -117,3 +117,63 @@ sq64-a to 21.7%, within the 25% allowed.
 Not checked: the first route's timing, which stopped before its reports, and
 the hold cells and cell counts of run sq64-a, whose layout was overwritten
 by run sq64-m.
+
+Record run
+----------
+
+Run record-sq64 (``signoff run signoff/fqs_sq64.toml --record`` on the
+layout of run sq64-b, 85 minutes, most of it in the timing audit) passed 29
+checks and failed the goals on one item:
+
+.. code-block:: text
+
+   FAIL  goals        10 of 11 items passed, 0 s
+           fail mutants_percent: 90 (at least 100)
+   figures: ... die_area_um2=42025 ... power_mw=68.352 period_ns=1.205 setup_slack_ns=0.092413 hold_slack_ns=0.005672 ...
+
+Setup is +92.4 ps at SS and hold +5.7 ps at FF in every mode, the worst
+rail drops 0.83% (5.83 mV) at the virus power of 68.4 mW, coverage is
+99.1% of lines and 99.5% of branches, and the control mutants are 20 of 20.
+Three of the 30 mutants over all modules survived:
+
+.. code-block:: text
+
+   survivor 11 (all): fqs_clock_gate.sv:8: u_evict.g_row[0].u_gate.test_enable stuck at 1 at pin SE of u_flow.g_subq[38].u_gate.u_icg
+   survivor 28 (all): fqs_flow_state.sv:344: u_flow.bypass_list[96] stuck at 0 as the condition of 'if (bypass_list[x][s]) begin', in the logic of u_flow.g_subq[32].head_slot_reg
+   survivor 29 (all): fqs_evict.sv:68: u_evict.wrap stuck at 1 in 'active_above[i] | active_all | wrap', in the logic of u_evict.g_row[43].u_gate.enable
+
+The check replaces a mutant that its proof shows harmless, but the proof
+stops at 20 s of CPU, and none of the three finished at 64 subqueues.
+Mutants 11 and 29 hold a clock gate open. Every register behind those
+gates loads its own value when the functional enable is 0, because the
+enables are a superset of the changes, which the RTL asserts in every
+bench run, so no test at the ports can catch either. In the netlist that
+the check simulates, mutant 28 lets the write of the link memory's resolve
+into subqueue 32's list-0 head slot go ahead in a step where an arrival
+also bypasses into that head. Four added tests were tried on copies of the
+RTL that make that change (their RTL form, with the bench patches of the
+derivative):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test added to the directed run
+     - Step reached on subqueue 32
+     - Copy caught
+   * - two headers, fillers, two more, on every subqueue
+     - not counted
+     - no
+   * - 100 headers, threshold 8, arrivals in half the cycles, on every subqueue
+     - not counted
+     - no
+   * - random traffic on each pair of neighbouring subqueues at threshold 8
+     - 0 times
+     - no
+   * - the one-subqueue eviction case on every subqueue
+     - 10 times
+     - no
+
+The step occurs, and the head slot it writes is rewritten before any pick
+reads it, so the change is not visible at the ports. None of the tests was
+added to the bench. The goal stays at 30 of 30, and the item is open in
+signoff/pending with the reason above.

@@ -168,6 +168,11 @@ min = 0.050
 figure = "hold_slack_ns"
 min = 0.005
 
+# worst rail, record-sq64's 0.83% plus 0.1 point, under the locked 2.4%
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.93
+
 [[goal]]
 figure = "lines_percent"
 min = 99.0
