@@ -173,7 +173,7 @@ derivative):
      - 10 times
      - no
 
-The step occurs, and the head slot it writes is rewritten before any pick
-reads it, so the change is not visible at the ports. None of the tests was
+The step occurs, and the copies still passed every run, so the overwritten
+head slot was not seen at the ports in these runs. None of the tests was
 added to the bench. The goal stays at 30 of 30, and the item is open in
 signoff/pending with the reason above.
