@@ -111,8 +111,10 @@ sq64-b, scaled to 64 mW, read 0.77% on VDD and 0.57% on VSS.
 
 The standard cells grew 18.6% over synthesis (57,774 to 68,532), against
 17.3% on release 2.0, mostly from the port buffers, the clock tree and the
-repair towards the larger margins. The SLVT share rose from 10.7% in run
-sq64-a to 21.7%, within the 25% allowed.
+repair towards the larger margins. The SLVT share was 10.7% in run sq64-m
+and 21.7% in run sq64-b, within the 25% allowed. The two runs differ only
+in the chain order, and the repair of sq64-b swapped many more cells to
+SLVT on the way to its higher setup figure. The cause was not traced.
 
 Not checked: the first route's timing, which stopped before its reports, and
 the hold cells and cell counts of run sq64-a, whose layout was overwritten

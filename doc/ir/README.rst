@@ -106,3 +106,32 @@ channel from x 28 to 48 um and y 212 to 230 um.
           :width: 320
      - .. image:: VSS_2.0.png
           :width: 320
+
+Derivative fqs_sq64
+-------------------
+
+The derivative's maps are the IR check of run record-sq64, the whole
+sign-off run of its layout, drawn on the same scale::
+
+   python3 scripts/ir_map.py --dir build/signoff/fqs_sq64/ir --rail VDD=0.7 VSS=0 \
+      --supply 0.7 --out 'doc/ir/{rail}_sq64.png' --run record-sq64 --scale 0 13 --peaks 4
+
+At 68.4 mW the worst drop is 4.81 mV (0.69%) on VDD, at the east strip
+beside the descriptor column (152.0, 160.7), and 5.83 mV (0.83%) on VSS,
+at the top of the first pin channel (48.7, 248.9), where release 2.0's VSS
+peak also lies. At 1.25 times the virus power that is 0.86% and 1.04%,
+against 3%. The grid, the bump rule and the strap pitches are release
+2.0's, laid on the derivative's outline, and no strap, via or clock buffer
+was changed for IR, so the derivative has no before and after maps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - fqs_sq64
+   * - VDD
+     - .. image:: VDD_sq64.png
+          :width: 320
+   * - VSS
+     - .. image:: VSS_sq64.png
+          :width: 320

@@ -25,6 +25,14 @@ holds release 1.2's late change (`STATUS` bit 2, `EVICTING`), in release
 synchronizers' on the scan chains, 35 groups of spare cells, and hold at the
 ports timed as the sign-off does (doc/plan.rst, runs/respin_2.0.rst).
 
+The derivative `fqs_sq64` is the same block with the requirements' own
+count of 64 subqueues, in an outline of its own (167.7 by 250.6 um), with
+release 2.1's memory gating in its RTL and identification values of its
+own (doc/plan.rst, Derivative fqs_sq64; doc/integration.rst). It is not
+signed off: its sign-off passes every check but one goal, 30 of 30 mutants
+caught, on which three mutants stay that the sign-off's own proof does not
+finish at this size (Status).
+
 ![placed layout](doc/layout.png)
 
 The picture shows release 2.0's placed block (153.5 by 229.2 um) with its
@@ -130,6 +138,75 @@ control bit and a core reset clears its result, the first APB access after
 full write bank drops the arrival, and no memory is enabled while `scan_en`
 is 1.
 
+### fqs_sq64
+
+`fqs_sq64` is **not signed off**. Run record-sq64 (`signoff run
+signoff/fqs_sq64.toml --record` in the workspace on commit bb0ac8d's
+layout, runs/sq64_closure.rst) passed 29 checks, with the lock compared,
+and failed the goals on `mutants_percent` alone: 27 of 30 mutants caught,
+against the goal of 30 of 30 that release 2.1 reached. The item stands in
+signoff/pending with a reason that starts with `tool:`. The mutants check
+keeps a mutant that its proof cannot show harmless within 20 s of CPU, and
+at 64 subqueues the proofs of the three survivors did not finish. Two of
+them hold a clock gate open, whose registers reload their own values, so
+no test can catch them. The third writes a list head that is not seen at
+the ports in any run, also with four added tests that reach its step
+(runs/sq64_closure.rst). In place of the proof stand the bench runs on
+copies with the third change and, for the other two, the RTL's assertion
+that the gate enables cover every change, which every bench run checks.
+Release 2.1 stays the delivered layout.
+
+Figures are those of run record-sq64 and of the own checks on the same
+layout, unless a row says otherwise. The clean run from a fresh clone is
+described under Building.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sustained enqueue, dequeue and eviction rates | 100% each | 100%, 100%, 100% | bench |
+| Grant to header | at most 5 cycles | 4 cycles, checked on every header | every bench run |
+| No memory enabled while `scan_en` is 1 | every enable pin at 0 | 14 pins at 0 on all 580 `clk` edges of the flush; at 0 through the `scan_hold` run | own (scan flush), bench and gate level |
+| Setup, every mode, SS | slack >= 0; goal +50 ps | +92.4 ps (func, capture, mbist, on `deq_grant` into the pick queue), shift +3170.7 ps; pick loop +126.9 ps | sign-off |
+| Hold, every mode, SS and FF | slack >= 0; goal +5.0 ps | +5.7 ps at FF (pool write data into a 256x128 memory), +22.7 ps at SS | sign-off |
+| Hold cells | at most 1% of the standard cells (690) | 106 | own (check_cells) |
+| Standard cells other than spare cells and taps | at most 20% over synthesis (69,329) | 68,532 (67,817 function, 609 delay-cell port buffers, 106 hold) | own (check_cells) |
+| Spare cells | 0.5 to 1%, every cell within 30 um of a group | 533 in 41 groups (0.77%), largest distance 27.1 um | own (check_spares) |
+| Static IR drop at virus power | 2.4% per rail; release goal 0.93% | VDD 0.69% (4.81 mV), VSS 0.83% (5.83 mV); 0.86% and 1.04% at 1.25 times | sign-off; maps in doc/ir |
+| Power at the virus | recorded | 68.4 mW, 42.2 mW of it in the memories | sign-off |
+| Memory BIST through the TAP, final netlist | passes, and the fault run fails on each memory | passes; the fault runs fail as required | gate level, faults |
+| SLVT share | at most 25% of cells | 21.7% | own |
+| Scan chains | at most 32, none over 400 flops | 32, longest 324 | own |
+| Scan shift and capture | flush passes; no unknown captured after the memory test, no preset | passes; none in 2,048 loads | own |
+| No unknown control output after reset | none | none (3 seeds, four-state) | own |
+| Outline | 3:2 at 53% of the netlist entering placement; die area 41,605 to 42,445 um2 | 53.0% planned, 55% at global placement, 55.1% final; 167.724 by 250.560 um, 42,025 um2 | flow/floorplan.tcl, sign-off |
+| Instances | recorded | 76,816 without fill (68,532 cells, 533 spare cells, 7,739 taps, 12 macros); 57,774 cells and 10,186 registers after synthesis | final layout, synthesis |
+| Clock tree | recorded | insertion 237.9 ps at SS, skew 34.1 ps | sign-off |
+| Router and DRC violations | none | 0 router, 0 DRC | sign-off |
+| Coverage | 99.0% lines, 99.4% branches | 99.1% lines, 99.5% branches | sign-off |
+| Mutants caught | goal 30 of 30 and 20 of 20 control | 27 of 30 (open, tool), 20 of 20 control | sign-off |
+
+The derivative's table against release 2.1:
+
+| Figure | fqs (2.1) | fqs_sq64 |
+|---|---|---|
+| Subqueues | 32 | 64 |
+| Die | 153.5 by 229.2 um (35,179 um2) | 167.7 by 250.6 um (42,025 um2) |
+| Cells after synthesis, registers | 32,488, 6,040 | 57,774, 10,186 |
+| Standard cells in the layout | 38,122 | 68,532 |
+| Setup SS, hold FF | +62.5 ps, +6.5 ps | +92.4 ps, +5.7 ps |
+| Power at the virus | 62.8 mW | 68.4 mW |
+| Worst IR drop | 0.77% (VSS) | 0.83% (VSS) |
+| Hold cells | 249 | 106 |
+| Longest scan chain | 190 | 324 |
+
+Known weaknesses of the derivative: besides the open mutant goal, hold at
+FF keeps +5.7 ps, on the pool's write data into a 256x128 memory whose view
+is typical only. The SLVT share is 21.7% of the 25% allowed, against 10.7%
+on a run with the chains in location order, for a cause not traced. The
+flow reads setup at SS about 24 ps below sign-off here, 15 ps of it from its
+extraction (runs/setup_gap.rst). The IR drop needed no strap change, so
+doc/ir has no before and after maps for it. The derivative's clean run from
+a fresh clone is run release-3.0 (Building).
+
 ## Repository
 
 | Folder | Contents |
@@ -139,11 +216,12 @@ is 1.
 | tb/ | self-checking testbench, four-state and scan benches, macro and clock-gate models |
 | constraints/ | one SDC per mode (func, shift, capture, mbist) over a shared file |
 | flow/ | one layout script per stage |
-| views/ | the LEF and the slow and fast Liberty of release 2.0's layout (`make views`), in views/2.1 those of release 2.1 (`make eco-views`), and in views/eco those of release 1.2 |
+| views/ | the LEF and the slow and fast Liberty of release 2.0's layout (`make views`), in views/2.1 those of release 2.1 (`make eco-views`), in views/sq64 those of fqs_sq64 (`make sq64-views`), and in views/eco those of release 1.2 |
 | eco/ | release 2.1's RTL and bench patches, and the checksum of release 2.0's final layout that its ECO starts from |
+| sq64/ | the derivative's RTL and bench patches, applied after eco/'s |
 | tools/ | everything that names a particular tool: see tools/README.rst |
 | scripts/ | stage runner, floorplan, abstract, SLVT, cell count, spare cell, scan and IR-map checks, IR figures by place, bump feed points, CI steps |
-| signoff/ | sign-off configurations of release 2.0 (fqs.toml) and release 2.1 (fqs_eco.toml), the specification's limits, open items |
+| signoff/ | sign-off configurations of release 2.0 (fqs.toml), release 2.1 (fqs_eco.toml) and fqs_sq64 (fqs_sq64.toml), the specification's limits, bump feed points, open items |
 | doc/ | specification, plan, design review, integration notes, IR maps, release notes |
 | runs/ | table and records of the runs that decided something |
 | tests/cases/ | test inputs written by the project, each seen failing a check |
@@ -167,7 +245,8 @@ build/ should be a link to a folder outside the checkout (for example under
 |---|---|
 | `make views` | synthesis to GDS, LEF, Liberty (slow and fast), netlist, SPEF of each corner and SDC of each mode under build/flow/views |
 | `make eco-views` | release 2.1: the views above, then the ECO stage on release 2.0's final layout and the same views of the ECO layout under build/eco/views |
-| `make signoff` | both layouts and the patched copy's synthesis, the sign-off runs of signoff/fqs.toml (release 2.0) and signoff/fqs_eco.toml (release 2.1) one after the other, then the project's own checks on each layout; `SIGNOFF_FLAGS=--record` records the runs' figures, and `SIGNOFF_FLAGS=--release`, in a later run, applies the release bars against them |
+| `make sq64-views` | the derivative fqs_sq64: its patched copy in build/sq64/tree, then the same flow and views under build/sq64/flow/views; `make sq64-TARGET` runs any target on the derivative |
+| `make signoff` | the three layouts and the patched copy's synthesis, the sign-off runs of signoff/fqs.toml (release 2.0), signoff/fqs_eco.toml (release 2.1) and signoff/fqs_sq64.toml (fqs_sq64) one after the other, then the project's own checks on each layout; `SIGNOFF_FLAGS=--record` records the runs' figures, and `SIGNOFF_FLAGS=--release`, in a later run, applies the release bars against them |
 | `make ci` | the landing checks below |
 
 Every release is rebuilt from its commit, since a clone does not carry the
@@ -216,7 +295,14 @@ passed and failed steps:
 8. the spare cell check on a layout with a used cell that the ECO's list
    leaves out, and the run `test=scan_hold,seed=5` on copies whose 256x128
    wrapper has lost its `scan_en` gate or has it ahead of the memory test's
-   multiplexer, where it must fail.
+   multiplexer, where it must fail;
+9. the derivative's patched copy (`make sq64-tree`),
+   `signoff run signoff/fqs_sq64.toml --only lock,design,bench` on it, its
+   flow through global placement with the floorplan check against its sized
+   outline (`make sq64-ci-flow`), the equivalence of that netlist
+   (`make sq64-lec`), and `signoff run signoff/fqs_sq64.toml --early` on the
+   placed layout. The floorplan check's case also holds the release
+   floorplan against the derivative's outline, where it must fail.
 
-A local run of `.ci/run` on a fresh clone of commit 1ccf95c with an empty
-HOME passed 21 steps of 21 in 9 minutes 43 seconds, beside a sign-off run.
+A local run of `.ci/run` on a fresh clone of commit f732233 with an empty
+HOME passed 26 steps of 26 in 12 minutes 27 seconds, beside a sign-off run.
