@@ -33,3 +33,9 @@ eco-2.1-first,eco,flow extraction one corner a session,-9.6,-9.6,,0,0,,18800,eco
 eco-2.1,eco,flow extraction one corner a session,38.5,0.0,7.2,0,0,,18800,eco_2.1.rst
 record-2.1,eco,sign-off extraction,62.5,0.0,6.5,0,0,0,18800,eco_2.1.rst
 release-2.1,eco,sign-off extraction,62.5,0.0,6.5,0,0,0,18800,eco_2.1.rst
+sq64-route-1,detail_route,routed extraction,,,,0,2,,,sq64_closure.rst
+sq64-a,views,flow extraction one corner a session,11.3,0.0,6.8,0,0,,22799,sq64_closure.rst
+sq64-slack1,views,sign-off extraction,35.7,0.0,5.8,0,0,,22799,sq64_closure.rst
+sq64-m,views,flow extraction one corner a session,73.9,0.0,7.1,0,0,,,sq64_closure.rst
+sq64-b,views,flow extraction one corner a session,90.2,0.0,7.1,0,0,,,sq64_closure.rst
+record-sq64,views,sign-off extraction,92.4,0.0,5.7,0,0,0,22662,sq64_closure.rst

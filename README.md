@@ -156,6 +156,13 @@ copies with the third change and, for the other two, the RTL's assertion
 that the gate enables cover every change, which every bench run checks.
 Release 2.1 stays the delivered layout.
 
+![placed layout of fqs_sq64](doc/layout_sq64.png)
+
+The picture shows the derivative's placed block with its spare cells, on
+the same plan as release 2.0's: the pool cluster in its five columns at the
+top, centred in the wider die, the link memories in the larger control area
+below it, and the pins on the same edges in the same order.
+
 Figures are those of run record-sq64 and of the own checks on the same
 layout, unless a row says otherwise. The clean run from a fresh clone is
 described under Building.
