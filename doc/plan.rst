@@ -568,3 +568,12 @@ Release 2.0's flow reads setup about 24 ps below sign-off at SS. The cause
 is taken from one path in both reports before closure at 64 subqueues, and
 corrected for the derivative only where release 2.0 still rebuilds byte for
 byte.
+
+The derivative was closed in four flow runs and one sign-off run
+(runs/sq64_closure.rst). The router needed the wide-metal spacing between
+the back-to-back header columns, the repair margins were raised to 50 ps
+before routing and 40 ps after, and the chains were ordered by clock net.
+Run record-sq64 then gave +92.4 ps of setup at SS and +5.7 ps of hold at
+FF, 68.4 mW at the virus and 0.83% of IR drop on the worst rail, and left
+one goal open: 27 of 30 mutants caught, with three survivors that the
+sign-off's proof does not finish at this size (signoff/pending).
