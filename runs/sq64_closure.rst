@@ -179,3 +179,55 @@ The step occurs, and the copies still passed every run, so the overwritten
 head slot was not seen at the ports in these runs. None of the tests was
 added to the bench. The goal stays at 30 of 30, and the item is open in
 signoff/pending with the reason above.
+
+Release 2.1 against fqs_sq64
+----------------------------
+
+Release 2.1's figures are those of run record-2.1 (runs/eco_2.1.rst), the
+derivative's those of run record-sq64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - fqs_sq64
+   * - Subqueues
+     - 32
+     - 64
+   * - Die
+     - 153.468 by 229.230 um (35,179 um2)
+     - 167.724 by 250.560 um (42,025 um2)
+   * - Cells after synthesis, registers
+     - 32,488, 6,040
+     - 57,774, 10,186
+   * - Standard cells, hold cells, spare cells
+     - 38,122, 249, 455
+     - 68,532, 106, 533
+   * - Setup at SS, hold at FF
+     - +62.5 ps, +6.5 ps
+     - +92.4 ps, +5.7 ps
+   * - Clock insertion at SS, skew
+     - 215.1 ps, 27.8 ps
+     - 237.9 ps, 34.1 ps
+   * - Power at the virus, of it in the memories
+     - 62.8 mW, 42.1 mW
+     - 68.4 mW, 42.2 mW
+   * - IR drop, VDD and VSS
+     - 0.66%, 0.77%
+     - 0.69%, 0.83%
+   * - SLVT share
+     - 3.2%
+     - 21.7%
+   * - Scan chains, longest
+     - 32, 190
+     - 32, 324
+   * - Coverage, lines and branches
+     - 99.1%, 99.5%
+     - 99.1%, 99.5%
+   * - Mutants caught
+     - 30 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+
+Release 2.1's clock figures are from the workspace's sign-off of release
+2.0's layout, which release 2.1 keeps.
