@@ -74,6 +74,18 @@ own checks on the same layout.
      - 30 of 30, 20 of 20
      - 27 of 30, 20 of 20
 
+Release run
+-----------
+
+Run release-3.0 was ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
+clone of commit 7f891cc, with an empty build folder and HOME, in 143
+minutes. It rebuilt release 2.0, release 2.1 and fqs_sq64 to final DEFs
+equal byte for byte to the workspace's, signed off release 2.0 and release
+2.1 again (SIGNOFF PASS, 31 and 32 checks), and gave SIGNOFF FAIL for
+fqs_sq64 on the open mutant goal alone, since the release bars allow no
+open item (30 checks passed, its record compared on 23 figures). The own
+checks passed on all three layouts.
+
 Open
 ----
 

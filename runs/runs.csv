@@ -39,3 +39,4 @@ sq64-slack1,views,sign-off extraction,35.7,0.0,5.8,0,0,,22799,sq64_closure.rst
 sq64-m,views,flow extraction one corner a session,73.9,0.0,7.1,0,0,,,sq64_closure.rst
 sq64-b,views,flow extraction one corner a session,90.2,0.0,7.1,0,0,,,sq64_closure.rst
 record-sq64,views,sign-off extraction,92.4,0.0,5.7,0,0,0,22662,sq64_closure.rst
+release-3.0,views,sign-off extraction,92.4,0.0,5.7,0,0,0,22662,sq64_closure.rst

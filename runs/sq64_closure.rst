@@ -180,6 +180,26 @@ head slot was not seen at the ports in these runs. None of the tests was
 added to the bench. The goal stays at 30 of 30, and the item is open in
 signoff/pending with the reason above.
 
+Release run
+-----------
+
+Run release-3.0 (``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone
+of commit 7f891cc beside the lock, empty build folder and HOME, 143
+minutes) rebuilt the derivative's final DEF byte for byte (0cec6ab6...) and
+repeated run record-sq64:
+
+.. code-block:: text
+
+   FAIL  goals        11 of 12 items passed, 0 s
+           fail mutants_percent: 90 (at least 100) [open: tool: the mutants check keeps a mutant ...
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL fqs_sq64 (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, levels
+
+The release bars fail an open item, so the verdict is FAIL where the record
+run's pending list would leave it open. Release 2.0 and release 2.1 passed
+in the same run, and the own checks passed on all three layouts (8 on the
+derivative).
+
 Release 2.1 against fqs_sq64
 ----------------------------
 

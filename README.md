@@ -53,7 +53,9 @@ both configurations: release 2.0 (signoff/fqs.toml, 31 checks
 passed) and release 2.1 (signoff/fqs_eco.toml, 32 passed), each
 with the lock compared and its figures agreeing with its record run, in
 every mode at SS and FF. The project's own checks passed on both layouts
-(9 of 9 and 10 of 10). Release 2.0 (tag `v2.0`, doc/release_2.0.rst) and
+(9 of 9 and 10 of 10). Run release-3.0, from a fresh clone of commit
+7f891cc, gave the same verdicts and layouts for both (Building). Release 2.0
+(tag `v2.0`, doc/release_2.0.rst) and
 releases 1.2, 1.1 and 1.0 stay as tagged; Building gives the commit of each.
 
 Figures come from commit b4ebb46 and run record-2.1 (`signoff run
@@ -164,8 +166,8 @@ top, centred in the wider die, the link memories in the larger control area
 below it, and the pins on the same edges in the same order.
 
 Figures are those of run record-sq64 and of the own checks on the same
-layout, unless a row says otherwise. The clean run from a fresh clone is
-described under Building.
+layout, unless a row says otherwise, and run release-3.0 repeated them
+from a fresh clone (Building).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -212,7 +214,7 @@ on a run with the chains in location order, for a cause not traced. The
 flow reads setup at SS about 24 ps below sign-off here, 15 ps of it from its
 extraction (runs/setup_gap.rst). The IR drop needed no strap change, so
 doc/ir has no before and after maps for it. The derivative's clean run from
-a fresh clone is run release-3.0 (Building).
+a fresh clone, run release-3.0, passed every check but that goal (Building).
 
 ## Repository
 
@@ -266,10 +268,23 @@ tags: check out the commit in a clean checkout, then run `make signoff`.
 | 1.2 | 73dd0f6 | `v1.2` | release 1.1 and its ECO, release 1.2 |
 | 2.0 | b89c7d0 | `v2.0` | release 2.0 |
 | 2.1 | b4ebb46 | `v2.1` | release 2.0 and its ECO, release 2.1 |
+| 3.0 candidate | 7f891cc | none | release 2.0 and its ECO, release 2.1, fqs_sq64 (not signed off) |
 
 The chip takes release 2.1's views from views/2.1; views/ keeps release
 2.0's, against which the abstract check compares release 2.1's LEF, and
 views/eco keeps release 1.2's.
+
+Run release-3.0 was `make signoff SIGNOFF_FLAGS=--release` in a fresh clone
+of commit 7f891cc beside the lock, with an empty build folder and HOME (143
+minutes). It rebuilt the three layouts with final DEFs equal byte for byte
+to the workspace's (release 2.0 19f868a5..., release 2.1 26aee529...,
+fqs_sq64 0cec6ab6...), gave SIGNOFF PASS for release 2.0 (31 checks) and
+release 2.1 (32 checks) with the lock compared and each record agreeing,
+and SIGNOFF FAIL for fqs_sq64 on the open mutant goal alone, which the
+release bars do not allow open (30 checks passed, record 23 of 23). The own
+checks passed on each layout (9, 10 and 8 checks), and make exited 2 because
+of fqs_sq64's verdict. The commits after 7f891cc change only documents and
+run records.
 
 Each stage reruns only when the content of its inputs changes. The flow
 runs at a fixed thread count (`THREADS`, 8 by default), at which a run
