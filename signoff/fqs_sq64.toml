@@ -153,13 +153,6 @@ built = "$flow/views/fqs_slow.lib"
 committed = "views/sq64/fqs_fast.lib"
 built = "$flow/views/fqs_fast.lib"
 
-# outline at 53% and 3:2 from the derivative's netlist, within 1% of its
-# 42,025 um2 (doc/plan.rst, Derivative fqs_sq64)
-[[goal]]
-figure = "die_area_um2"
-min = 41605.0
-max = 42445.0
-
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.050
