@@ -133,6 +133,58 @@ if {!$setup_short && !$hold_short && !$slew_short} {
     report_slack repaired
 }
 
+# leakage recovery
+# An SLVT cell off the clock nets goes back to RVT, or else LVT, where the slack
+# through its output stays above the margin. A neighbour's swap can still slow a
+# shared driver, so a repair by threshold voltage alone follows. The flavours
+# share their footprint and pins, so no wire changes.
+proc recover_vt {margin} {
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch]} continue
+        if {![regexp {^(.*)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base]} continue
+        set out ""
+        set clock 0
+        foreach term [$inst getITerms] {
+            if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+            if {[[$term getNet] getSigType] eq "CLOCK"} { set clock 1 }
+            set out [get_pins [$inst getName]/[[$term getMTerm] getName]]
+        }
+        if {$clock || $out eq ""} continue
+        set slack [get_property $out slack_max]
+        if {$slack ne "" && $slack >= $margin} {
+            lappend candidates [list $slack [$inst getName] $base $out]
+        }
+    }
+    set swapped 0
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+        lassign $candidate slack name base out
+        set kept 0
+        foreach flavour {R L} {
+            replace_cell $name ${base}_ASAP7_75t_$flavour
+            if {[get_property $out slack_max] >= $margin} {
+                set kept 1
+                break
+            }
+        }
+        if {$kept} {
+            incr swapped
+        } else {
+            replace_cell $name ${base}_ASAP7_75t_SL
+        }
+    }
+    puts [format "eco slow: %d of %d SLVT cells off the clock nets swapped, setup %.2f ps" \
+        $swapped [llength $candidates] [sta::worst_slack -max]]
+    repair_timing -setup -setup_margin $margin -sequence vt_swap
+}
+
+if {$corner eq "slow" && !$env(ECO_CHECK) && $env(ECO_VT_MARGIN) ne "off"} {
+    report_power
+    recover_vt $env(ECO_VT_MARGIN)
+    report_slack recovered
+    report_power
+}
+
 if {$corner eq "slow" && [slew_misses]} {
     error "[slew_misses] pins are over their slew limit with the test inputs free"
 }
