@@ -65,6 +65,7 @@ step "spare cell check fails on a used cell left out of the ECO's list" tests/ca
 step "scan hold run fails with a memory gate removed or ahead of the test multiplexer" tests/cases/eco_gate_removed/run.sh
 step "fqs_sq64: patched copy" make sq64-tree
 step "sign-off of fqs_sq64: lock, design, bench" signoff_only lock,design,bench sq64 signoff/fqs_sq64.toml
+step "fqs_sq64: directed run fails with a pick resolve over an arrival's head slot" tests/cases/sq64_bypass_resolve/run.sh
 step "fqs_sq64: flow through global placement" make sq64-ci-flow
 step "fqs_sq64: equivalence of the placed netlist" make sq64-lec
 step "sign-off of fqs_sq64: early, on the placed layout" signoff_early signoff/fqs_sq64.toml build/sq64/flow sq64

@@ -140,6 +140,14 @@ patch = "tests/cases/eco_gate_removed/gate_before_mux.patch"
 build = "make sq64-tree"
 fails = "bench:run/test=scan_hold,seed=5"
 
+# The resolve of a pick must not overwrite the head slot that an arrival takes
+# in the same step. The patch lets it on subqueue 32, list 0, which the
+# directed run must catch.
+[[fault]]
+patch = "tests/cases/sq64_bypass_resolve/resolve_over_bypass.patch"
+build = "make sq64-tree"
+fails = "bench:run/test=directed"
+
 # views of the derivative kept in the repository, written by make sq64-views
 [[rebuilt]]
 committed = "views/sq64/fqs.lef"
