@@ -577,3 +577,18 @@ Run record-sq64 then gave +92.4 ps of setup at SS and +5.7 ps of hold at
 FF, 68.4 mW at the virus and 0.83% of IR drop on the worst rail, and left
 one goal open: 27 of 30 mutants caught, with three survivors that the
 sign-off's proof does not finish at this size (signoff/pending).
+
+That layout carried 21.7% SLVT cells, where release 2.0 ends at 3.2%. The
+repair after the clock tree, aiming at 50 ps on placement estimates, had
+swapped 4,555 cells to SLVT on paths that the routed layout then timed
+90 to 400 ps above the goal (runs/sq64_leakage.rst). The derivative's
+leakage counts 64 times on the switch die, so its share is held to 12% by
+the own check, against the requirements' 25%. The tree's repair keeps
+release 2.0's 10 ps. Global routes read about 12 ps under the routed wires
+and sign-off read 2 ps above the flow's last stage on that layout, so setup
+repair aims at 45 ps on global routes and 55 ps on the routed layout. The
+routed layout then gives slack above 60 ps back to leakage: each SLVT cell
+off the clock nets goes to RVT, or else LVT, where the slack through its
+output stays above 60 ps (``ECO_VT_MARGIN``), and a repair by threshold
+voltage alone mends the ends that a neighbour's swap pushed under it. The
+flavours share footprints and pins, so no wire changes.

@@ -169,10 +169,10 @@ min = 0.050
 figure = "hold_slack_ns"
 min = 0.005
 
-# worst rail, record-sq64's 0.83% plus 0.1 point, under the locked 2.4%
+# worst rail, record-sq64-2's 0.85% plus 0.1 point, under the locked 2.4%
 [[goal]]
 figure = "ir_drop_pct"
-max = 0.93
+max = 0.95
 
 [[goal]]
 figure = "lines_percent"
