@@ -825,3 +825,57 @@ The cases that held were these.
   flush's memory-enable check covers it in the final netlist.
 * The deficit bound, the victim guarantee at a threshold of 8 and the wait
   time do not depend on the subqueue count.
+
+Rows D10 and D11 come from the derivative's first sign-off (run
+record-sq64) and were worked from its reports and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 46 6 26 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D10
+     - Subqueue s holds four headers, the first and third in list 0. In step
+       t-1 the pick takes the first, and its resolve of list 0 is pending at
+       edge t. In step t an arrival to s evicts the second header while the
+       pick takes the third, the tail of list 0, and the arrival joins list
+       0, so the head register must load the arriving slot. A head-slot
+       multiplexer that lets the resolve win (mutant 28 on subqueue 32)
+       leaves list 0 pointing at the slot just read, and its next removal
+       delivers a header that has gone. Only an arrival to s + 1 in step t-1
+       makes s the oldest head at the threshold, and the bench never built
+       that on subqueue 32, list 0. Release 2.0's locked bench takes a list
+       through the step only on subqueue 2, list 1, so the same fault on
+       subqueue 16, list 0 passes all twelve of its runs.
+     - high
+     - A directed case for both lists of every subqueue but the last, which
+       counts the eviction and the pick of the step in the model.
+     - The directed run in sq64/bench.patch, tests/cases/sq64_bypass_resolve
+       and the derivative's ``[[fault]]`` (runs/sq64_mutant28.rst).
+   * - D11
+     - The derivative's first sign-off layout carried 21.7% SLVT cells, where
+       release 2.0 ends at 3.2%. The tree stage's repair aimed at 50 ps on
+       placement estimates and swapped 4,555 cells to SLVT, on paths into the
+       head registers, the pick, the age matrix, the link memories and the
+       deficit that the routed layout timed 90 to 400 ps above the goal. The
+       derivative's leakage counts 64 times on the switch die.
+     - medium
+     - Repair margins set from the derivative's own flow-to-sign-off gap,
+       and leakage recovery by threshold voltage on the routed layout above
+       60 ps, with SLVT held to 12% by the own check.
+     - check-slvt with a 12% bound on the derivative (runs/sq64_leakage.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 95
+
+   * - Id
+     - Decision
+   * - D10
+     - The test goes into the derivative's bench patch and its fault into sign-off. Release 2.0's bench is locked and keeps the gap, which the README lists. A copy of release 2.0's RTL with the fault on subqueue 16, list 0 passes its bench.
+   * - D11
+     - Accepted. The tree stage keeps release 2.0's 10 ps, global routes aim at 45 ps and the routed layout at 55 ps, and recovery gives back slack above 60 ps.

@@ -180,6 +180,12 @@ head slot was not seen at the ports in these runs. None of the tests was
 added to the bench. The goal stays at 30 of 30, and the item is open in
 signoff/pending with the reason above.
 
+A later reading of the RTL showed that nearly every step these tests
+reached was one where the list keeps a pending resolve, which writes the
+head again before it is read. Where the resolve brings the list's tail, the
+mutant is a real fault, and a directed test that builds that step on every
+subqueue now catches it (runs/sq64_mutant28.rst).
+
 Release run
 -----------
 
