@@ -77,11 +77,13 @@ place: global-place
 		--outputs $(FLOW_DIR)/detail_place.odb --env $(STAGE_ENV) PORT_HOLD_BUFFER PORT_HOLD_INPUTS -- $(PNR) flow/detail_place.tcl
 
 MODES := func shift capture mbist
+# the folder of each mode's SDC, constraints/900 for the speed grade
+MODE_SDC_DIR ?= constraints
 
 ci-flow: global-place
 	@for mode in $(MODES); do \
 		$(STAGE) --name checks_$$mode --inputs $(FLOW_DIR)/global_place.def flow/checks.tcl flow/read_design.tcl $(SDC_ALL) \
-			--env $(STAGE_ENV) -- env CHECK_SDC=constraints/fqs_$$mode.sdc $(PNR) flow/checks.tcl || exit 1; \
+			--env $(STAGE_ENV) -- env CHECK_SDC=$(MODE_SDC_DIR)/fqs_$$mode.sdc $(PNR) flow/checks.tcl || exit 1; \
 		if grep -E '$(PNR_NO_MATCH)' $(FLOW_DIR)/checks_$$mode.log; then echo "ci-flow: a constraint matches nothing in $$mode"; exit 1; fi; \
 	done
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/global_place.def --record $(FLOW_DIR)/floorplan.rpt \
@@ -240,7 +242,7 @@ views: gds
 	@for mode in $(MODES); do \
 		$(STAGE) --name views_sdc_$$mode --inputs $(FLOW_DIR)/final.def flow/views_sdc.tcl $(SDC_ALL) \
 			--outputs $(FLOW_DIR)/views/$(DESIGN_TOP)_$$mode.sdc --env $(STAGE_ENV) -- \
-			env VIEW_MODE=$$mode VIEW_SDC=constraints/fqs_$$mode.sdc $(PNR) flow/views_sdc.tcl || exit 1; \
+			env VIEW_MODE=$$mode VIEW_SDC=$(MODE_SDC_DIR)/fqs_$$mode.sdc $(PNR) flow/views_sdc.tcl || exit 1; \
 	done
 	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/views/$(DESIGN_TOP).gds
 
@@ -475,3 +477,35 @@ sq64-tree:
 # make sq64-TARGET runs TARGET on the derivative
 sq64-%: sq64-tree
 	@$(MAKE) --no-print-directory $(SQ64_SETTINGS) $*
+
+# 900 MHz speed grade fqs_900: release 2.1's block with clk at 1.111 ns, in
+# release 2.0's outline and pins, built by the same targets in build/900 with
+# the settings below
+V900_DIR ?= build/900
+V900_TREE := $(V900_DIR)/tree
+# 900/rtl.patch joins the patches, after release 2.1's, once it exists.
+V900_PATCHES := $(ECO_PATCHES) $(wildcard 900/rtl.patch) 900/bench.patch
+V900_RTL_FILES = $(addprefix $(V900_TREE)/,$(RTL_FILES))
+V900_SDC_DIR := constraints/900
+V900_SDC_ALL := $(wildcard $(V900_SDC_DIR)/*.sdc) constraints/fqs_ports.sdc
+V900_IR_LIMITS := VDD=2.4 VSS=2.4
+
+# Repair margins are release 2.0's. Hold cells are held to 1% of release
+# 2.0's limit of 41,577 standard cells, which stands in the same outline.
+# The grade writes its feed points to a copy of its own, since its sign-off
+# reads release 2.0's signoff/power_sources.toml.
+V900_SETTINGS = FLOW_DIR=$(V900_DIR)/flow VERIF_DIR=$(V900_DIR)/verif RTL_FILES="$(V900_RTL_FILES)" \
+	SDC_FILE=$(V900_SDC_DIR)/fqs_func.sdc SDC_ALL="$(V900_SDC_ALL)" MODE_SDC_DIR=$(V900_SDC_DIR) \
+	FLOORPLAN_CORE=release PIN_PLACEMENT=release POWER_SOURCES=$(V900_DIR)/power_sources.toml \
+	ECO_INPUTS_ALONE=1 SCAN_ORDER=domain SLVT_MAX_PCT=25 MAX_HOLD_CELLS=415 MAX_FUNCTION_CELLS=41577 \
+	SIGNOFF_CONFIG=signoff/fqs_900.toml SIGNOFF_OUT=build/signoff/fqs_900 IR_MAPS=build/ir_maps_900/{rail}.png \
+	IR_MAP_RUN=build/signoff/fqs_900 IR_LIMITS="$(V900_IR_LIMITS)" ABSTRACT_REFERENCE=views/fqs.lef \
+	SCAN_OPTIONS="$(ECO_SCAN_OPTIONS)" CAPTURE_OPTIONS="$(ECO_CAPTURE_OPTIONS)"
+
+.PHONY: 900-tree
+900-tree:
+	@python3 scripts/eco_tree.py --tree $(V900_TREE) $(V900_PATCHES)
+
+# make 900-TARGET runs TARGET on the speed grade
+900-%: 900-tree
+	@$(MAKE) --no-print-directory $(V900_SETTINGS) $*

@@ -1,0 +1,188 @@
+include = ["signoff/fqs_900.limits.toml", "signoff/power_sources.toml"]
+name = "fqs_900"
+design = "$v900/tree/design.json"
+# The timing audit of one mode at the slow corner runs about an hour on one
+# thread and ran past the default time-out once.
+patience = 3
+
+# Release 2.0's or release 2.1's layout is timed at 1.111 ns with
+# -D flow=build/flow or -D flow=build/eco, and -D v900=build/eco.
+[vars]
+flow = "build/900/flow"
+v900 = "build/900"
+
+[files]
+synth = "$flow/synth.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
+
+# The 256x128 memory's estimate of 3.5 mW at every-cycle access scales with
+# the clock to 3.80 mW at 1.111 ns. Its Liberty gives 2.57 to 2.63 mW in the
+# virus run at that period, so 1.22 mW is added to each. The 256x64 (2.57 mW)
+# and the register file (4.97 mW) still exceed their estimate, now 2.17 mW,
+# and keep their Liberty figure.
+[power]
+macro_mw.fakeram_256x128 = 1.22
+
+[[mode]]
+name = "func"
+sdc = ["constraints/900/fqs_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/900/fqs_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/900/fqs_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/900/fqs_mbist.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned and at most 16 bits wide, so the specification ignores these bits"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.reset_stage1", "u_rst_sync.reset_stage2"]
+modes = ["func", "mbist"]
+reason = "the core reset is asserted asynchronously and released through a two-flop synchroniser on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_prst_sync.reset_stage1", "u_prst_sync.reset_stage2"]
+modes = ["func", "mbist"]
+reason = "the APB reset is asserted asynchronously and released through a two-flop synchroniser on pclk"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n", "presetn"]
+modes = ["capture"]
+reason = "in test mode the reset synchronisers are bypassed so that the tester controls each reset from its port, and the tester holds both steady through capture"
+
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+reason = "apb_pready is gated by the synchronised APB reset, and in test mode the synchroniser is bypassed, so presetn reaches apb_pready directly; it is a static test input there"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 resets the TAP asynchronously and without tck, so trst_n clears the TAP flops directly; it is released only while tck is stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cfg_req", "u_apb.cfg_ack", "u_apb.snap_req", "u_apb.snap_ack", "u_apb.cfg_loaded", "u_mbist.active", "u_mbist.done", "u_mbist.fail", "u_tap.mbist_run"]
+reason = "single-bit request, acknowledge and status levels, each held until seen, into two-flop synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.evicting"]
+reason = "STATUS bit 2, a level registered in the core and read on pclk through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cfg_hold_quantum", "u_apb.cfg_hold_threshold"]
+reason = "held configuration, loaded only while the handshake is idle and taken by the core on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.snap_hold_select"]
+reason = "counter select, held from the snapshot request until its acknowledge, and used by the core on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.snap_data"]
+reason = "counter snapshot, held in the core from the acknowledge until the next request, and taken on the synchronised acknowledge"
+
+# A single memory's lost fail flag must fail the memory-test fault run over all
+# twelve memories, which signoff names by its first six. Each patch cuts one
+# flag in release 2.0's RTL, which make 900-tree copies and patches.
+[[fault]]
+patch = "tests/cases/mbist_single_fault/evict_compare.patch"
+build = "make 900-tree"
+fails = "bench:run/test=mbist,mbist_fault=u_bank0_hdr0,u_bank0_hdr1,u_bank0_hdr2,u_bank0_hdr3,u_bank0_desc,u_bank1_hdr0"
+
+[[fault]]
+patch = "tests/cases/mbist_header_fault/hdr_compare.patch"
+build = "make 900-tree"
+fails = "bench:run/test=mbist,mbist_fault=u_bank0_hdr0,u_bank0_hdr1,u_bank0_hdr2,u_bank0_hdr3,u_bank0_desc,u_bank1_hdr0"
+
+# The scan hold run must fail with the gate taken out of the 256x128 wrapper,
+# and with the gate moved ahead of the memory test's multiplexer. Each patch
+# edits eco/rtl.patch, which make 900-tree then applies.
+[[fault]]
+patch = "tests/cases/eco_gate_removed/ram_ce_ungated.patch"
+build = "make 900-tree"
+fails = "bench:run/test=scan_hold,seed=5"
+
+[[fault]]
+patch = "tests/cases/eco_gate_removed/gate_before_mux.patch"
+build = "make 900-tree"
+fails = "bench:run/test=scan_hold,seed=5"
+
+# views of the speed grade kept in the repository, written by make 900-views
+[[rebuilt]]
+committed = "views/900/fqs.lef"
+built = "$flow/views/fqs.lef"
+
+[[rebuilt]]
+committed = "views/900/fqs_slow.lib"
+built = "$flow/views/fqs_slow.lib"
+
+[[rebuilt]]
+committed = "views/900/fqs_fast.lib"
+built = "$flow/views/fqs_fast.lib"
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+# worst rail, run p900-power2's 1.09% plus 0.1 point, under the locked 2.4%
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.19
+
+[[goal]]
+figure = "lines_percent"
+min = 99.0
+
+[[goal]]
+figure = "branches_percent"
+min = 99.4
+
+# every mutant of the draw caught, as in release 2.1
+[[goal]]
+figure = "mutants_percent"
+min = 100.0
+
+[[goal]]
+figure = "control_mutants_percent"
+min = 100.0
