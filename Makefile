@@ -358,15 +358,17 @@ SQ64_SIGNOFF_FLAGS ?= $(filter-out --release,$(SIGNOFF_FLAGS))
 # not start a whole run, and the own checks still run after a failed sign-off.
 # The runs go one after the other, since side by side they ran out of memory.
 .PHONY: signoff own-checks memory-enables-2.0 $(OWN_CHECKS)
-signoff: views power-sources eco-views eco-synth sq64-views sq64-power-sources
-	@echo "signoff: release 2.0, its ECO and fqs_sq64, logs in $(SIGNOFF_LOG), $(ECO_SIGNOFF_LOG) and $(SQ64_SIGNOFF_LOG)"
+signoff: views power-sources eco-views eco-synth sq64-views sq64-power-sources 900-views
+	@echo "signoff: release 2.0, its ECO, fqs_sq64 and fqs_900, logs in $(SIGNOFF_LOG), $(ECO_SIGNOFF_LOG), $(SQ64_SIGNOFF_LOG) and $(V900_SIGNOFF_LOG)"
 	@signoff run signoff/fqs.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).exit; cat $(SIGNOFF_LOG)
 	@signoff run signoff/fqs_eco.toml $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_LOG) 2>&1; echo $$? > $(ECO_SIGNOFF_LOG).exit; cat $(ECO_SIGNOFF_LOG)
 	@signoff run signoff/fqs_sq64.toml $(SQ64_SIGNOFF_FLAGS) > $(SQ64_SIGNOFF_LOG) 2>&1; echo $$? > $(SQ64_SIGNOFF_LOG).exit; cat $(SQ64_SIGNOFF_LOG)
+	@signoff run signoff/fqs_900.toml $(SIGNOFF_FLAGS) > $(V900_SIGNOFF_LOG) 2>&1; echo $$? > $(V900_SIGNOFF_LOG).exit; cat $(V900_SIGNOFF_LOG)
 	@echo "=== own checks of release 2.0"; $(MAKE) --no-print-directory own-checks; own=$$?; \
 	echo "=== own checks of release 2.1"; $(MAKE) --no-print-directory own-checks $(ECO_OWN) || own=1; \
 	echo "=== own checks of fqs_sq64"; $(MAKE) --no-print-directory sq64-own-checks || own=1; \
-	for log in $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(SQ64_SIGNOFF_LOG); do \
+	echo "=== own checks of fqs_900"; $(MAKE) --no-print-directory 900-own-checks || own=1; \
+	for log in $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(SQ64_SIGNOFF_LOG) $(V900_SIGNOFF_LOG); do \
 		status=$$(cat $$log.exit); verdict=$$(tail -n 1 $$log); \
 		case "$$status:$$verdict" in \
 			"0:SIGNOFF PASS"*|"0:SIGNOFF OPEN"*) echo "signoff: $$verdict";; \
@@ -489,6 +491,7 @@ V900_RTL_FILES = $(addprefix $(V900_TREE)/,$(RTL_FILES))
 V900_SDC_DIR := constraints/900
 V900_SDC_ALL := $(wildcard $(V900_SDC_DIR)/*.sdc) constraints/fqs_ports.sdc
 V900_IR_LIMITS := VDD=2.4 VSS=2.4
+V900_SIGNOFF_LOG ?= build/signoff_900.log
 
 # Repair margins are release 2.0's. Hold cells are held to 1% of release
 # 2.0's limit of 41,577 standard cells, which stands in the same outline.

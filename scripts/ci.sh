@@ -69,6 +69,10 @@ step "fqs_sq64: directed run fails with a pick resolve over an arrival's head sl
 step "fqs_sq64: flow through global placement" make sq64-ci-flow
 step "fqs_sq64: equivalence of the placed netlist" make sq64-lec
 step "sign-off of fqs_sq64: early, on the placed layout" signoff_early signoff/fqs_sq64.toml build/sq64/flow sq64
+step "fqs_900: patched copy" make 900-tree
+step "sign-off of fqs_900: lock, design, bench" signoff_only lock,design,bench v900 signoff/fqs_900.toml
+step "fqs_900: flow through global placement" make 900-ci-flow
+step "sign-off of fqs_900: early, on the placed layout" signoff_early signoff/fqs_900.toml build/900/flow v900
 
 echo
 for name in "${failures[@]}"; do
