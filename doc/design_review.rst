@@ -879,3 +879,89 @@ record-sq64) and were worked from its reports and the RTL.
      - The test goes into the derivative's bench patch and its fault into sign-off. Release 2.0's bench is locked and keeps the gap, which the README lists. A copy of release 2.0's RTL with the fault on subqueue 16, list 0 passes its bench.
    * - D11
      - Accepted. The tree stage keeps release 2.0's 10 ps, global routes aim at 45 ps and the routed layout at 55 ps, and recovery gives back slack above 60 ps.
+
+Speed grade fqs_900
+-------------------
+
+Rows V1 to V5 were worked from the first plan of the speed grade
+(doc/plan.rst, Speed grade fqs_900) and from the sign-off reports of
+releases 2.0 and 2.1 at 1.205 ns, before any layout of the grade existed.
+The table after them gives the decision on each, with the figures of the
+runs that answer it. Runs v1_20 and v1_21 timed release 2.0's and release
+2.1's routed layouts at 1.111 ns (runs/900_first_measurement.rst). Run
+p900-1 made the grade's first layout and ran sign-off's slack and
+electrical checks on it, and run p900-power2 gave its virus power and IR
+drop at 1.111 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 46 6 26 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The plan names the pick loop as the only path short at 1.111 ns.
+       Release 2.1's gated memory enables kept +72.5 ps at SS at 1.205 ns, on
+       the eviction copy's link write enable, whose path runs from the victim
+       search through the arrival's list test and the scan gate into
+       ``wen_in`` of the register file. At 1.111 ns that is 21.5 ps late. The
+       worst end that the flow reported, a subqueue's head length at +63.5 ps
+       in sign-off, is 30.5 ps late, beside the pick loop's 31.5 ps.
+     - high
+     - Budget every group of ends. Charge the memory pins their 218 ps clock
+       to output with the 10% derate, their 50 ps setup and their early
+       clock. Move the memory gate onto the early operand of the enable in
+       the RTL.
+     - The first measurement, which times the routed layouts of releases 2.0
+       and 2.1 at 1.111 ns and reports every group of ends, ``wen_in`` and
+       ``raddr_in`` of both link copies among them.
+   * - V2
+     - The outline leaves little room for upsizing. Release 2.0's control area
+       ended at 58.8% against the floorplan's 60% ceiling, its function cells
+       grew 14.7% over synthesis, and 155 of the 228 over-capacity edges of
+       the starting outline lay in the control area.
+     - high
+     - Close timing by threshold voltage first (release 2.0 ends at 3.2% SLVT
+       of the 25% allowed) and by clock skew where hold at FF allows, before
+       upsizing and buffering. Narrow the die-area goal to release 2.0's die.
+     - The control area's utilization at every stage in the run table, and
+       the floorplan check's ceiling.
+   * - V3
+     - A fifth read stage contradicts the specification, which drives every
+       header four cycles after its grant.
+     - medium
+     - No stage is added.
+     - The bench's grant-to-header check on every header, unchanged.
+   * - V4
+     - The plan misstates the port losses. ``deq_nonempty`` and
+       ``deq_next_len`` come from flops and ``deq_grant`` ends on flops, and
+       enqueue and dequeue data lose 52 ps and telemetry 56 ps.
+     - low
+     - Give each budget class its own loss.
+     - Port slacks by class in the first measurement.
+   * - V5
+     - The memories' power adder was derived at 830 MHz, as 1.11 mW for each
+       256x128 memory (3.5 mW less the Liberty's 2.39 mW).
+     - low
+     - Derive it again at 900 MHz from the virus run at 1.111 ns.
+     - The power check's figure, and its derivation in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 95
+
+   * - Id
+     - Decision
+   * - V1
+     - Accepted in part. The plan budgets every group of ends and charges the memory pins as proposed, and the RTL keeps its gate. Runs v1_20 and v1_21 read -31.45 ps at SS on both layouts. On release 2.1, ``wen_in`` of ``u_copy_evict`` read -21.5 ps and that of ``u_copy_deq`` -11.0 ps (release 2.0: +25.8 and +35.5 ps), and ``raddr_in`` of ``u_copy_deq`` -14.7 ps on both. The 46.5 and 47.2 ps that the enables lost came through the ECO's two spare cells, which the synthesized gate does not have. In run p900-1 the enables keep +162.4 and +173.2 ps and every end at least +71.5 ps, so the RTL move is not made.
+   * - V2
+     - Accepted. The die-area goal is release 2.0's die (35,170 to 35,190 um2), and the limits file holds it. The 58.8% is the floorplan's estimate for the end of the flow. In run p900-1 the floorplan planned 58.5% in the control area (release 2.0 58.3%) with no spill, under the 60% ceiling, and the cells placed inside the area filled 34.2% of it at the end (release 2.0 34.8%). The standard cells stayed at 39,446 of the 41,577 allowed, 150 of them hold cells, and the function cells grew 17.1% over synthesis. Global routing left 398 edges over their adjusted capacity by 402 tracks (release 2.0 216 by 216), all with free tracks, and the layout has no DRC violation. The flow's own repair closed it with 7.1% SLVT cells, and no clock group is skewed.
+   * - V3
+     - Accepted. No stage is added, and the RTL is release 2.1's. Synthesis in run p900-1 gives release 2.1's 6,040 registers. The bench checks the four cycles from grant to header on every header, at 1.112 ns, which is the 1.111 ns period rounded by the simulator's 1 ps precision.
+   * - V4
+     - Accepted. The plan gives each class its loss as its share of the 94 ps: 52 ps for the enqueue inputs and the dequeue data outputs, 56 ps for telemetry, 47 ps for the scan ports and 33 ps for ``deq_grant`` and the dequeue status outputs. Run v1_21 bears each out to 0.1 ps on the class's worst end, except the worst ``deq_grant`` end at 1.205 ns, which lost less, for a cause not traced. Every class kept at least +68.4 ps of setup at SS and +7.7 ps of hold at FF there, and in run p900-1 at least +73.8 ps and +5.4 ps.
+   * - V5
+     - Accepted. In run p900-power2 the Liberty gives a 256x128 memory 2.573 to 2.633 mW at 1.111 ns. The estimate scales to 3.5 x 1.205 / 1.111 = 3.796 mW, so 1.22 mW is added to each. The 256x64 memory (2.57 mW) and the register file (4.97 mW) exceed their scaled 2.17 mW and keep their Liberty figure. The block takes 69.0 mW, and the worst rail drops 1.086% (VSS).

@@ -592,3 +592,408 @@ off the clock nets goes to RVT, or else LVT, where the slack through its
 output stays above 60 ps (``ECO_VT_MARGIN``), and a repair by threshold
 voltage alone mends the ends that a neighbour's swap pushed under it. The
 flavours share footprints and pins, so no wire changes.
+
+Speed grade fqs_900
+-------------------
+
+``fqs_900`` is release 2.1's block timed for 900 MHz, with ``clk`` at 1.111
+ns in func, capture and mbist and at 10 ns in shift, ``pclk`` at 10 ns and
+``tck`` at 20 ns. It keeps release 2.0's outline, pins and abstract, and the
+chip can take either grade in the same place. The top module stays ``fqs``
+with the same ports. Its RTL is release 2.0's with eco/rtl.patch, which
+gates the memory enables in the synthesized netlist rather than with spare
+cells. ``make 900-tree`` copies the design and bench to build/900/tree and
+applies eco/rtl.patch, eco/bench.patch and 900/bench.patch in that order,
+and ``make 900-TARGET`` runs the release flow in build/900/flow with the
+settings of the speed grade. Each mode's SDC comes from constraints/900,
+where the release files have ``clk_period`` set to 1111 (the shift file is
+unchanged). The port budgets and the crossing bounds are set from the
+period and follow it.
+
+signoff/fqs_900.toml signs the grade off against the locked limits in
+signoff/fqs_900.limits.toml, which hold the die area to release 2.0's die
+(35,170 to 35,190 um2). The configuration's goals are +30 ps of setup at SS
+and +5 ps of hold at FF in every mode, 1.19% of static IR drop on the worst
+rail, and release 2.1's coverage and mutant bars.
+
+Behaviour at the ports and registers is release 2.1's. No pipeline stage is
+added, because the specification drives every header four cycles after its
+grant, and the bench checks that on every header. 900/bench.patch sets the
+period in the design description, which sign-off passes to every bench run,
+so the throughput figures and the virus window are those of 900 MHz. The
+bench runs ``clk`` at 1.112 ns, because the simulator's 1 ps precision
+rounds the half period up, and sign-off accepts that period.
+
+Budgets by group of ends
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register-to-register path loses the whole 94 ps by which the period
+shrinks, since the uncertainty, the setup times and the clock arrivals stay
+as they are. The first measurement timed the routed layouts of release 2.0
+and release 2.1 at 1.111 ns before any change (runs v1_20 and v1_21,
+runs/900_first_measurement.rst) and read -31.45 ps of setup at SS on both.
+The table lists every group of ends that run v1_21 put under +100 ps, and
+the port classes follow below. The figures at 1.205 ns come from release
+2.1's sign-off reports, whose +62.5 ps and +72.5 ps on the gated enables are
+the figures of run record-2.1. The need is what a group lacks for the +30 ps
+goal. Slacks are worst setup at SS over func, capture and mbist, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (end pins)
+     - Release 2.1, 1.205 ns
+     - Share of the 94 ps lost
+     - Release 2.1, 1.111 ns (v1_21)
+     - Need
+     - fqs_900 (p900-1)
+     - Closed by
+   * - pick into the deficit registers (``u_drr.deficit_*``)
+     - +62.5
+     - all
+     - -31.5
+     - 61.5
+     - +71.5
+     - synthesis and repair at 1.111 ns
+   * - pick into the head slot (``head_slot_reg``)
+     - +62.6
+     - all
+     - -31.4
+     - 61.4
+     - +73.7
+     - synthesis and repair at 1.111 ns
+   * - eviction (``u_evict``)
+     - +63.3
+     - all
+     - -30.7
+     - 60.7
+     - +72.4
+     - synthesis and repair at 1.111 ns
+   * - pick into the head length (``head_len_reg``)
+     - +63.5
+     - all
+     - -30.5
+     - 60.5
+     - +97.3
+     - synthesis and repair at 1.111 ns
+   * - link write data and masks (``wdata_in``, ``wmask_in``)
+     - +65.0
+     - all
+     - -29.0
+     - 59.0
+     - +84.2
+     - synthesis and repair at 1.111 ns
+   * - free map (``u_free``)
+     - +68.0
+     - all
+     - -26.0
+     - 56.0
+     - +72.5
+     - synthesis and repair at 1.111 ns
+   * - other pick registers (``u_drr``)
+     - +70.0
+     - all
+     - -24.0
+     - 54.0
+     - +81.1
+     - synthesis and repair at 1.111 ns
+   * - subqueue debt (``debt_reg``)
+     - +70.9
+     - all
+     - -23.1
+     - 53.1
+     - +84.3
+     - synthesis and repair at 1.111 ns
+   * - ``u_copy_evict`` enables (``wen_in``, ``ren_in``)
+     - +72.5
+     - all
+     - -21.5
+     - 51.5
+     - +173.2
+     - the synthesized gate in place of the ECO's spare NAND2x1 and INVx2
+   * - other flow state (``u_flow``)
+     - +77.7
+     - all
+     - -16.3
+     - 46.3
+     - +86.7
+     - synthesis and repair at 1.111 ns
+   * - ``u_copy_deq`` addresses (``raddr_in``, ``waddr_in``)
+     - +79.3
+     - all
+     - -14.7
+     - 44.7
+     - +94.4
+     - synthesis and repair at 1.111 ns
+   * - ``u_copy_deq`` enables (``wen_in``, ``ren_in``)
+     - +83.0
+     - all
+     - -11.0
+     - 41.0
+     - +162.4
+     - the synthesized gate in place of the ECO's spare NAND2x1 and INVx2
+   * - clock-gate enables (ICG ``ENA``)
+     - +95.5
+     - all
+     - +1.5
+     - 28.5
+     - +79.5
+     - synthesis and repair at 1.111 ns
+   * - link registers (``u_link``)
+     - +124.1
+     - all
+     - +30.1
+     - none
+     - +99.5
+     - no repair needed
+   * - ``u_copy_evict`` addresses (``raddr_in``, ``waddr_in``)
+     - +133.1
+     - all
+     - +39.1
+     - none
+     - +153.5
+     - no repair needed
+   * - APB registers (``u_apb``)
+     - +152.0
+     - all
+     - +58.0
+     - none
+     - +191.1
+     - no repair needed
+   * - header banks, write data (``wd_in``)
+     - +172.1
+     - all
+     - +78.1
+     - none
+     - +240.3
+     - no repair needed
+
+Every other group keeps more than +100 ps in both runs. In run v1_21 the
+pick paths are chains of 24 to 28 cells from a subqueue's nonempty flag, and
+none of the groups' worst paths starts at a memory.
+
+Release 2.1's link write enables lost 46.5 ps (``u_copy_deq``) and 47.2 ps
+(``u_copy_evict``) through the ECO's ``spare_g13_nand2`` and
+``spare_g13_inv1``, which drive both ``wen_in`` pins. Moving the memory gate
+onto the early operand of the enable in the RTL was planned to win that
+back. In the speed grade the gate is synthesized with the rest of the
+netlist, and the two enables keep +162.4 and +173.2 ps. No report calls for
+the change, and it is not made. 900/rtl.patch does not exist, and the build
+applies it after release 2.1's patch once it does.
+
+Memory pins
+~~~~~~~~~~~
+
+The memories have a typical view only. Their figures are the same at every
+corner and are derated by 10% each way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Typical view
+     - SS, late
+     - FF, early
+   * - clock to output
+     - 218 ps
+     - 239.8 ps
+     - 196.2 ps
+   * - setup
+     - 50 ps
+     - 50 ps
+     - 50 ps
+
+Each memory's clock pin has a BUFx8 of its own one level below the register
+leaves, and sees the clock 20 to 25 ps before the mean register arrival (run
+macro-bufx8, runs/macro_clock.rst). A path into a memory pin is therefore
+budgeted at the period less 36 ps of uncertainty, 50 ps of setup and 25 ps
+of early clock, which leaves about 1,000 ps from the launching register's
+clock pin at 1.111 ns. A path out of a memory gains the early launch and
+spends 239.8 ps in the memory at SS, which leaves about 855 ps for the logic
+and the capturing register's setup. The link loop takes 16 cells from
+``u_copy_deq`` and 22 cells from ``u_copy_evict`` in that time. The flow
+read those loops at -29.4 and -16.4 ps on release 2.1 at 1.111 ns. On the
+first layout every end keeps at least +71.5 ps at sign-off, the ends of the
+link loop included.
+
+Port budgets
+~~~~~~~~~~~~
+
+The chip's share of a ``clk`` port is a fraction of the period, and a port
+path loses only the block's share of the 94 ps. ``deq_nonempty`` and
+``deq_next_len`` are driven from flops and ``deq_grant`` ends on flops, and
+each loses 35% of 94 ps. APB, scan chain 31 and the TAP are timed on
+``pclk`` and ``tck`` and lose nothing. Slacks are in ps, from sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Chip's share
+     - Lost
+     - Setup SS, 2.1 at 1.205 ns
+     - Setup SS, 2.1 at 1.111 ns (v1_21)
+     - Hold FF (v1_21)
+     - Setup SS, fqs_900 (p900-1)
+     - Hold FF (p900-1)
+   * - enqueue inputs
+     - 45%
+     - 52
+     - +165.7
+     - +114.0
+     - +7.7
+     - +160.0
+     - +5.4
+   * - ``deq_grant``
+     - 65%
+     - 33
+     - +87.0
+     - +68.4
+     - +14.2
+     - +73.8
+     - +26.1
+   * - dequeue status outputs
+     - 65%
+     - 33
+     - +182.6
+     - +149.7
+     - +61.6
+     - +106.7
+     - +68.0
+   * - dequeue data outputs
+     - 45%
+     - 52
+     - +138.7
+     - +87.0
+     - +78.8
+     - +129.8
+     - +76.3
+   * - telemetry outputs
+     - 40%
+     - 56
+     - +245.2
+     - +188.8
+     - +59.3
+     - +277.8
+     - +61.0
+   * - scan inputs, chains 0 to 30
+     - 50%
+     - 47
+     - +328.0
+     - +281.0
+     - +8.5
+     - +288.6
+     - +7.3
+   * - scan outputs, chains 0 to 30
+     - 50%
+     - 47
+     - +188.7
+     - +141.7
+     - +74.3
+     - +195.5
+     - +71.5
+
+Each class loses its share to 0.1 ps, except ``deq_grant``. Its worst end at
+1.205 ns (``u_drr.pq_slot[2][4]``, +87.0 ps) reads above +68.4 ps at 1.111
+ns, while the class's worst end there (``u_drr.pq_count[0]``) falls from
++101.3 ps by the expected 32.9 ps. The cause was not traced. Hold does not
+depend on the period. On the first layout the enqueue inputs keep +5.4 ps at
+FF, the scan hops +6.4 ps, the input of scan chain 31 +6.5 ps and the TAP
+inputs +7.5 ps.
+
+Outline and repair
+~~~~~~~~~~~~~~~~~~
+
+The grade has release 2.0's outline and power grid, and the time must be
+found in the same area. Release 2.0's floorplan estimate puts its control
+area at 58.8% at the end of the flow against the 60% ceiling, its function
+cells grew 14.7% over synthesis, and 155 of the 228 over-capacity gcell
+edges of the starting outline lay in the control area. Upsizing and
+buffering therefore have little room.
+
+Setup is recovered by threshold voltage first, then by cell size, and by
+buffers last. The flavours share footprints and pins, and a swap of
+threshold voltage moves no cell and no wire. SLVT cells may take 25% of the
+cells, where release 2.0 ends at 3.2%. Clock skew may be used only on an end
+whose hold at FF keeps +5 ps after it. For the grade's netlist the floorplan
+script plans 58.5% in the control area (release 2.0 58.3%) with no spill,
+and the floorplan check holds the 60% ceiling.
+
+Power adder
+~~~~~~~~~~~
+
+The memory power is raised to the requirements' estimate at an access in
+every cycle, which scales with the clock. For a 256x128 memory that is 3.5
+mW at 1.205 ns and 3.5 x 1.205 / 1.111 = 3.796 mW at 1.111 ns. In the virus
+run at 1.111 ns the Liberty gives each 256x128 memory 2.573 to 2.633 mW
+(2.39 to 2.42 mW at 830 MHz), so 3.796 - 2.573 = 1.22 mW is added to each,
+against 1.11 mW at 830 MHz. The 256x64 memory (2.57 mW) and the register
+file (4.97 mW) still exceed their scaled estimate of 2.0 x 1.205 / 1.111 =
+2.17 mW and keep their Liberty figure (run p900-power2).
+
+With that adder the block takes 69.0 mW at the virus, against 62.8 mW for
+release 2.1. VSS drops 1.086% (7.6 mV) at the top of the first pin channel,
+where release 2.0's VSS peak of 5.38 mV also lies, and VDD drops 0.727%
+(5.09 mV). The release goal is the VSS figure plus 0.1 point, 1.19%, under
+the locked 2.4%.
+
+First layout
+~~~~~~~~~~~~
+
+The first layout was made in one flow run, ``make 900-views`` at eight
+threads (run p900-1, runs/900_closure.rst), with release 2.0's repair
+margins of 10 ps at the tree and on global routes and 5 ps on the routed
+layout, gate inputs timed alone in the last stage, and the chains ordered by
+clock net as on the derivative. Synthesis read the grade's SDC and mapped
+for 1.111 ns, with an estimate 101 ps short of the period. The RTL was not
+changed. Sign-off's slack and electrical checks on that layout passed, with
+the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fqs_900 (p900-1)
+     - Release 2.0 at 1.205 ns
+   * - setup at SS, sign-off
+     - +71.5 ps in func, capture and mbist
+       (``u_flow.g_subq[9].nonempty_reg[1]`` to ``u_drr.deficit_debt[4]``),
+       +3,185 ps in shift
+     - +62.6 ps
+   * - hold at FF, sign-off
+     - +5.4 ps (``enq_hdr[81]`` into its input register)
+     - +6.5 ps
+   * - setup at SS in the flow after detailed placement, the tree, global
+       routing, detailed routing and the last stage
+     - +55.3, +36.5, +38.6, +58.2, +58.6 ps
+     - +68.2, +44.6, +33.1, +38.6, +38.5 ps
+   * - cells after synthesis, registers
+     - 33,034, 6,040 (32,988 by sign-off's count)
+     - 32,488, 6,040
+   * - standard cells other than spares and taps
+     - 39,446 (38,688 function, 608 port delay cells, 150 hold)
+     - 38,122 (37,265 function, 608 port delay cells, 249 hold)
+   * - SLVT share
+     - 7.1%
+     - 3.2%
+   * - gcell edges over adjusted capacity after repair
+     - 398, by 402 tracks, all with free tracks
+     - 216, by 216 tracks
+   * - DRC violations
+     - 0
+     - 0
+   * - scan chains
+     - 32, longest 190
+     - 32, longest 190
+   * - abstract
+     - release 2.0's LEF byte for byte
+     - release 1.2's LEF byte for byte
+
+The flow reads setup 12.9 ps below sign-off here, against about 24 ps on
+release 2.0. The flow's own repair closed the layout with 7.1% SLVT cells,
+and the order of threshold voltage before size before buffers was not
+needed as a step of its own. No clock group is skewed. The function cells
+grew 17.1% over synthesis (release 2.0 14.7%). Placed, the control logic
+spreads into the edge strips and the foot of the pin channels, and the
+cells inside the control area fill 34.2% of it at the end, against 34.8%
+on release 2.0's final layout by the same count.
