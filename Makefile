@@ -356,14 +356,20 @@ SQ64_SIGNOFF_FLAGS ?= $(filter-out --release,$(SIGNOFF_FLAGS))
 # OPEN passes only when every failing item is listed in signoff/pending. The
 # sign-off runs and the sub-makes sit on separate lines, so that make -n does
 # not start a whole run, and the own checks still run after a failed sign-off.
-# The runs go one after the other, since side by side they ran out of memory.
+# The derivative's run, the longest, goes beside the other three, which go
+# one after the other; each has a fixed number of jobs, so that two runs fit
+# in memory (four side by side ran out of it).
+SIGNOFF_JOBS ?= 6
+SQ64_SIGNOFF_JOBS ?= 8
+
 .PHONY: signoff own-checks memory-enables-2.0 $(OWN_CHECKS)
 signoff: views power-sources eco-views eco-synth sq64-views sq64-power-sources 900-views
-	@echo "signoff: release 2.0, its ECO, fqs_sq64 and fqs_900, logs in $(SIGNOFF_LOG), $(ECO_SIGNOFF_LOG), $(SQ64_SIGNOFF_LOG) and $(V900_SIGNOFF_LOG)"
-	@signoff run signoff/fqs.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).exit; cat $(SIGNOFF_LOG)
-	@signoff run signoff/fqs_eco.toml $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_LOG) 2>&1; echo $$? > $(ECO_SIGNOFF_LOG).exit; cat $(ECO_SIGNOFF_LOG)
-	@signoff run signoff/fqs_sq64.toml $(SQ64_SIGNOFF_FLAGS) > $(SQ64_SIGNOFF_LOG) 2>&1; echo $$? > $(SQ64_SIGNOFF_LOG).exit; cat $(SQ64_SIGNOFF_LOG)
-	@signoff run signoff/fqs_900.toml $(SIGNOFF_FLAGS) > $(V900_SIGNOFF_LOG) 2>&1; echo $$? > $(V900_SIGNOFF_LOG).exit; cat $(V900_SIGNOFF_LOG)
+	@echo "signoff: release 2.0, its ECO and fqs_900 in turn, fqs_sq64 beside them, logs in $(SIGNOFF_LOG), $(ECO_SIGNOFF_LOG), $(V900_SIGNOFF_LOG) and $(SQ64_SIGNOFF_LOG)"
+	@(signoff run signoff/fqs_sq64.toml -j $(SQ64_SIGNOFF_JOBS) $(SQ64_SIGNOFF_FLAGS) > $(SQ64_SIGNOFF_LOG) 2>&1; echo $$? > $(SQ64_SIGNOFF_LOG).exit) & \
+	signoff run signoff/fqs.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).exit; \
+	signoff run signoff/fqs_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_LOG) 2>&1; echo $$? > $(ECO_SIGNOFF_LOG).exit; \
+	signoff run signoff/fqs_900.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(V900_SIGNOFF_LOG) 2>&1; echo $$? > $(V900_SIGNOFF_LOG).exit; \
+	wait; cat $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(SQ64_SIGNOFF_LOG) $(V900_SIGNOFF_LOG)
 	@echo "=== own checks of release 2.0"; $(MAKE) --no-print-directory own-checks; own=$$?; \
 	echo "=== own checks of release 2.1"; $(MAKE) --no-print-directory own-checks $(ECO_OWN) || own=1; \
 	echo "=== own checks of fqs_sq64"; $(MAKE) --no-print-directory sq64-own-checks || own=1; \
