@@ -40,3 +40,14 @@ sq64-m,views,flow extraction one corner a session,73.9,0.0,7.1,0,0,,,sq64_closur
 sq64-b,views,flow extraction one corner a session,90.2,0.0,7.1,0,0,,,sq64_closure.rst
 record-sq64,views,sign-off extraction,92.4,0.0,5.7,0,0,0,22662,sq64_closure.rst
 release-3.0,views,sign-off extraction,92.4,0.0,5.7,0,0,0,22662,sq64_closure.rst
+e1,views,flow extraction one corner a session,75.5,0.0,,,,,,sq64_leakage.rst
+e2,views,flow extraction one corner a session,53.2,0.0,,,,,,sq64_leakage.rst
+e3,views,flow extraction one corner a session,60.0,0.0,7.2,,,,,sq64_leakage.rst
+sq64-slack2,views,sign-off extraction,63.3,0.0,5.1,,,,,sq64_leakage.rst
+v1_20,views,sign-off extraction,-31.45,-9540,6.47,,,,,900_first_measurement.rst
+v1_21,eco,sign-off extraction,-31.45,-9608,6.47,,,,,900_first_measurement.rst
+p900-1,views,sign-off extraction,71.5,0.0,5.4,398,0,,,900_closure.rst
+record-sq64-2,views,sign-off extraction,,,,,,,,sq64_leakage.rst
+record-900,views,sign-off extraction,,,,,,,,900_closure.rst
+record-sq64-3,views,sign-off extraction,,,,,,,,sq64_leakage.rst
+record-sq64-4,views,sign-off extraction,63.3,0.0,5.1,,0,,,sq64_leakage.rst

@@ -49,16 +49,16 @@ fqs_sq64,bench_restricted_eviction_pct,0.9
 fqs_sq64,bench_restricted_window_evictions,1000
 fqs_sq64,bench_virus_end_ns,16650
 fqs_sq64,bench_virus_start_ns,2178.04
-fqs_sq64,cell_area_um2,9460.34
+fqs_sq64,cell_area_um2,9398.3
 fqs_sq64,core_area_um2,41126.1
 fqs_sq64,die_area_um2,42024.9
 fqs_sq64,excepted_endpoints,11212
 fqs_sq64,exceptions,18
-fqs_sq64,hold_slack_ns,0.005672
+fqs_sq64,hold_slack_ns,0.005148
 fqs_sq64,max_delays_ns,31.205
 fqs_sq64,period_ns,1.205
-fqs_sq64,power_mw,68.352
-fqs_sq64,setup_slack_ns,0.092413
+fqs_sq64,power_mw,68.0062
+fqs_sq64,setup_slack_ns,0.063252
 fqs_sq64,synth_cells,57762
 fqs_sq64,timed_endpoints,90856
-fqs_sq64,wire_length_um,851779
+fqs_sq64,wire_length_um,858308
