@@ -174,6 +174,55 @@ Liberty figure. The block then takes 69.0 mW, and the worst rail drops
 1.086% (VSS, 7.6 mV) at the top of the first pin channel, where release
 2.0's peak of 5.38 mV also stood. The release goal is 1.19%.
 
+Record runs
+-----------
+
+The first record of this layout, run record-900 (``signoff run
+signoff/fqs_900.toml --record`` in the workspace on commit 8eba7c0's
+layout), had passed lock, rebuilt, size, design, structure, equiv, rtl,
+macros, bench, routing, ir, coverage, gatesim, drc and mutants when it was
+stopped, and the machine was then reset, which emptied the build area.
+Rows of fqs_900 that stood uncommitted in runs/signoff.csv afterwards were
+not kept, since the run had not ended.
+
+The layout was built again from commit 7c96217 in a fresh clone with an
+empty build folder and HOME (``make 900-views`` at eight threads, after
+release 2.0 and release 2.1 and beside the derivative); its final DEF
+hashes to 7d42ac3d..., and its LEF and both Liberty views equal views/900
+byte for byte.
+
+Run record-900-2 (the same command on that layout, with ``-j 3`` beside the
+derivative's record) passed 24 checks and was stopped after 1 hour 48
+minutes in the timing audit behind ``sdc``, ``constrained``, ``exceptions``
+and ``clocks``, whose first mode had taken 61 minutes; it recorded nothing.
+Its mutants check caught 30 of 30 drawn mutants and 19 of 20 control
+mutants: control mutant 102, ``u_drr.active_all`` stuck at 1 in the enable
+of age-matrix row 27's clock gate, survived, its proof unfinished. Behind
+that gate each register loads its own value whenever the gate would be
+closed, since no subqueue at or above row 27 is touched and the age
+counter does not wrap, so no test can catch it. Its IR check gave VDD
+5.09 mV (0.73%) and VSS 7.60 mV (1.09%), read from its voltage files by
+scripts/ir_map.py, within the release goal of 1.19%.
+
+Run record-900-3 (the same command with all cores, alone on the machine
+but for the own checks' simulations) passed the same 24 checks in 18
+minutes, ``mutants`` among them with the same survivor, and was stopped
+after 1 hour 35 minutes. Its timing audit had then run about 50 minutes
+in all four modes at once and was still running, where the one mode that
+record-900-2 had audited took 61 minutes. It recorded nothing. The goal row stands in signoff/pending with a
+reason that starts with ``tool:``, the flow state's assertion standing in,
+and ``make signoff`` judges the speed grade without the release bars while
+it stands.
+
+Run record-900-4 (``signoff run signoff/fqs_900.toml --record --only
+bench,size,placement,routing,power,slack``) took 11 minutes alone, passed
+its six checks and wrote 17 figures to runs/signoff.csv: setup at SS
++71.5 ps (0.071498 ns), hold at FF +5.4 ps (0.005365 ns), 69.038 mW at the
+virus, 5,456 um2 of cell area and 539,170 um of wire, the same as run
+p900-1 and the power runs of the earlier build. The figures of the
+constraint checks (timed and excepted ends, exceptions, the largest bound
+delay) come from the timing audit and are not recorded for fqs_900 yet.
+
 Not checked
 -----------
 

@@ -51,3 +51,6 @@ record-sq64-2,views,sign-off extraction,,,,,,,,sq64_leakage.rst
 record-900,views,sign-off extraction,,,,,,,,900_closure.rst
 record-sq64-3,views,sign-off extraction,,,,,,,,sq64_leakage.rst
 record-sq64-4,views,sign-off extraction,63.3,0.0,5.1,,0,,,sq64_leakage.rst
+record-900-2,views,sign-off extraction,,,,,,,,900_closure.rst
+record-900-3,views,sign-off extraction,,,,,,,,900_closure.rst
+record-900-4,views,sign-off extraction,71.5,0.0,5.4,,0,,,900_closure.rst

@@ -110,17 +110,20 @@ channel from x 28 to 48 um and y 212 to 230 um.
 Derivative fqs_sq64
 -------------------
 
-The derivative's maps are the IR check of run record-sq64, the whole
-sign-off run of its layout, drawn on the same scale::
+The derivative's maps are the IR check of run record-sq64-3, the sign-off
+run of its current layout (with the leakage recovery of
+runs/sq64_leakage.rst), which passed that check before it was stopped in
+its timing audit. They were drawn on the same scale from that run's output::
 
    python3 scripts/ir_map.py --dir build/signoff/fqs_sq64/ir --rail VDD=0.7 VSS=0 \
-      --supply 0.7 --out 'doc/ir/{rail}_sq64.png' --run record-sq64 --scale 0 13 --peaks 4
+      --supply 0.7 --out 'doc/ir/{rail}_sq64.png' --run record-sq64-3 --scale 0 13 --peaks 4
 
-At 68.4 mW the worst drop is 4.81 mV (0.69%) on VDD, at the east strip
-beside the descriptor column (152.0, 160.7), and 5.83 mV (0.83%) on VSS,
-at the top of the first pin channel (48.7, 248.9), where release 2.0's VSS
-peak also lies. At 1.25 times the virus power that is 0.86% and 1.04%,
-against 3%. The grid, the bump rule and the strap pitches are release
+At 68.0 mW the worst drop is 4.83 mV (0.69%) on VDD, at the east strip
+beside the descriptor column (152.0, 160.7), and 5.94 mV (0.85%) on VSS,
+at the top of the first pin channel (48.5, 248.9), where release 2.0's VSS
+peak also lies. At 1.25 times the virus power that is 0.86% and 1.06%,
+against 3%. The first record, record-sq64, had read 4.81 mV and 5.83 mV at
+68.4 mW on the layout before the recovery. The grid, the bump rule and the strap pitches are release
 2.0's, laid on the derivative's outline, and no strap, via or clock buffer
 was changed for IR, so the derivative has no before and after maps.
 
@@ -134,4 +137,33 @@ was changed for IR, so the derivative has no before and after maps.
           :width: 320
    * - VSS
      - .. image:: VSS_sq64.png
+          :width: 320
+
+Speed grade fqs_900
+-------------------
+
+The speed grade's maps are the IR check of run record-900-3, the sign-off
+run of its layout rebuilt from a fresh clone, which passed that check before
+it was stopped in its timing audit. They were drawn on the same scale from
+that run's output::
+
+   python3 scripts/ir_map.py --dir build/signoff/fqs_900/ir --rail VDD=0.7 VSS=0 \
+      --supply 0.7 --out 'doc/ir/{rail}_900.png' --run record-900-3 --scale 0 13 --peaks 4
+
+At the virus power of 1.111 ns the worst drop is 5.09 mV (0.73%) on VDD
+and 7.60 mV (1.09%) on VSS, at the top of the first pin channel, where
+release 2.0's VSS peak of 5.38 mV also lies; at 1.25 times the virus power
+that is 0.91% and 1.36%, against 3%. The grid, the bumps and the macro
+placement are release 2.0's, and nothing was changed for IR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - fqs_900
+   * - VDD
+     - .. image:: VDD_900.png
+          :width: 320
+   * - VSS
+     - .. image:: VSS_900.png
           :width: 320
