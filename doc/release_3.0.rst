@@ -6,11 +6,20 @@ subqueues, at the same clock, throughput, modes, pins and targets as
 ``fqs``, in an outline of its own. Its RTL is release 2.0's with release
 2.1's memory gating, now synthesized, and the derivative's patch, which
 sets ``NUM_SUBQUEUES`` to 64 and gives it its own ``ID`` and ``IDCODE``.
-It is not signed off. Every sign-off check passes, and one goal is open: 27
-of the 30 drawn mutants are caught, against 30, because the sign-off's proof
-does not finish on the three survivors at this size (signoff/pending,
-runs/sq64_closure.rst). Releases 2.0 and 2.1 are unchanged, and release 2.1
-stays the delivered layout. No tag is set.
+
+It is not signed off, and the release is not made: no tag is set. Every
+check that its sign-off finished on the current layout passed, and the
+mutant goals are open: 28 of the 30 drawn mutants and 19 of the 20 control
+mutants were caught in run record-sq64-3, against 30 and 20, because the
+sign-off's proof does not finish on the survivors at this size. All three
+hold a clock gate open whose registers reload their own values, and the
+flow state's assertion that every changing subqueue is in the early enable
+set stands in for the proof (signoff/pending). The timing audit of that run
+had not ended when the run was stopped after 3 hours 20 minutes, so the
+constraint checks, the faults and the record check have not reported on
+this layout, and the
+release run is still to be made. Release 2.1 stays the delivered 830 MHz
+layout of ``fqs``.
 
 Changes against release 2.1
 ---------------------------
@@ -33,68 +42,86 @@ Changes against release 2.1
      - doc/plan.rst (Derivative fqs_sq64), flow/floorplan.tcl, flow/pins.tcl
    * - scan chains ordered by clock net within each half slice
      - flow/scan_stitch.tcl (``SCAN_ORDER=domain``)
-   * - repair margins of 50 ps before routing and 40 ps after, and gate
-       inputs timed alone in the last stage
-     - Makefile (``SQ64_SETTINGS``), runs/setup_gap.rst
+   * - repair margins from the derivative's own flow-to-sign-off gap, 45 ps
+       on global routes and 55 ps on the routed layout, and leakage
+       recovery by threshold voltage above 60 ps
+     - Makefile (``SQ64_SETTINGS``), flow/eco.tcl, runs/sq64_leakage.rst
+   * - a directed bench test for a pick's resolve and an arrival on one
+       list in one step, and its fault
+     - sq64/bench.patch, tests/cases/sq64_bypass_resolve,
+       runs/sq64_mutant28.rst
 
 The derivative's plan was reviewed before its floorplan script was changed
-(rows D1 to D9 in doc/design_review.rst).
+(rows D1 to D9 in doc/design_review.rst). Rows D10 and D11 come from its
+first sign-off.
 
 Figures
 -------
 
-Figures are those of run record-sq64 (runs/sq64_closure.rst) and of the
-own checks on the same layout.
+Figures of the current layout are those of run record-sq64-4 (timing,
+power, areas), of run record-sq64-3 (IR drop and mutants) and of the own
+checks on the layout rebuilt from a fresh clone (run own-3.0-4.0), all in
+runs/sq64_leakage.rst. The first sign-off layout, run record-sq64, is given
+beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 2.1
-     - fqs_sq64
+     - fqs_sq64, record-sq64
+     - fqs_sq64, current layout
    * - Die
      - 153.468 by 229.230 um
+     - 167.724 by 250.560 um
      - 167.724 by 250.560 um
    * - Setup at SS, hold at FF
      - +62.5 ps, +6.5 ps
      - +92.4 ps, +5.7 ps
-   * - Power at the virus
-     - 62.8 mW
-     - 68.4 mW
+     - +63.3 ps, +5.1 ps
+   * - Power at the virus, leakage at TT
+     - 62.8 mW, not compared
+     - 68.4 mW, 1.80 mW
+     - 68.0 mW, 1.65 mW
    * - Worst IR drop
      - 0.77% (VSS)
      - 0.83% (VSS)
+     - 0.85% (VSS)
+   * - SLVT cells
+     - 3.2%
+     - 21.7%
+     - 5.5%
    * - Standard cells, hold cells
      - 38,122, 249
      - 68,532, 106
+     - 68,045, 75
    * - Scan chains, longest
      - 32, 190
+     - 32, 324
      - 32, 324
    * - Mutants caught
      - 30 of 30, 20 of 20
      - 27 of 30, 20 of 20
+     - 28 of 30, 19 of 20 (record-sq64-3)
 
 Release run
 -----------
 
-Run release-3.0 was ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
-clone of commit 7f891cc, with an empty build folder and HOME, in 143
-minutes. It rebuilt release 2.0, release 2.1 and fqs_sq64 to final DEFs
-equal byte for byte to the workspace's, signed off release 2.0 and release
-2.1 again (SIGNOFF PASS, 31 and 32 checks), and gave SIGNOFF FAIL for
-fqs_sq64 on the open mutant goal alone, since the release bars allow no
-open item (30 checks passed, its record compared on 23 figures). The own
-checks passed on all three layouts.
+Not made yet. The layout was rebuilt from commit 7c96217 in a fresh clone
+with an empty build folder and HOME, where release 2.0's and release 2.1's
+final DEFs came out byte for byte as released and every committed view of
+the four layouts equalled the rebuilt one. ``make signoff`` now runs the
+derivative's sign-off beside the other three, since its timing audit alone
+takes hours at 64 subqueues.
 
 Open
 ----
 
-* The mutant goal (signoff/pending). Two survivors hold a clock gate open,
-  which no test at the ports can see, and the third was not seen at the
-  ports by any of four added tests that reach its step.
-* The hold margin at FF is +5.7 ps, on the pool's write data into a
-  256x128 memory, whose view is typical only.
-* The SLVT share is 21.7% of 25% allowed, against 10.7% on a run with the
-  same margins and the chains in location order, for a cause not traced.
-* The flow reads setup at SS about 24 ps below sign-off on the derivative,
-  15 ps of it from its extraction (runs/setup_gap.rst).
+* The release run, and a whole sign-off run of the current layout.
+* The mutant goals (signoff/pending), with the assertion that stands in for
+  mutants 11, 29 and 109.
+* Hold at FF keeps +5.1 ps on a scan hop in the age matrix, and +6.5 ps on
+  the pool's write data into a 256x128 memory, whose view is typical only,
+  so that figure is an estimate.
+* Release 2.0's locked bench misses the fault that the derivative's
+  directed test catches (review row D10).

@@ -204,8 +204,8 @@ counter does not wrap, so no test can catch it. Its IR check gave VDD
 5.09 mV (0.73%) and VSS 7.60 mV (1.09%), read from its voltage files by
 scripts/ir_map.py, within the release goal of 1.19%.
 
-Run record-900-3 (the same command with all cores, alone on the machine
-but for the own checks' simulations) passed the same 24 checks in 18
+Run record-900-3 (the same command with all cores, alone on the machine)
+passed the same 24 checks in 18
 minutes, ``mutants`` among them with the same survivor, and was stopped
 after 1 hour 35 minutes. Its timing audit had then run about 50 minutes
 in all four modes at once and was still running, where the one mode that

@@ -29,9 +29,16 @@ The derivative `fqs_sq64` is the same block with the requirements' own
 count of 64 subqueues, in an outline of its own (167.7 by 250.6 um), with
 release 2.1's memory gating in its RTL and identification values of its
 own (doc/plan.rst, Derivative fqs_sq64; doc/integration.rst). It is not
-signed off: its sign-off passes every check but one goal, 30 of 30 mutants
-caught, on which three mutants stay that the sign-off's own proof does not
-finish at this size (Status).
+signed off, and release 3.0 has not been made: every check that its
+sign-off finished on the current layout passed, the mutant goals stay open
+because the sign-off's own proof does not finish on some harmless mutants
+at this size, and the release run is still to be made (Status).
+
+The speed grade `fqs_900` is release 2.1's block at 900 MHz (1.111 ns) in
+release 2.0's outline, with its pins and abstract, so that either grade
+takes the same place in the chip (doc/plan.rst, Speed grade fqs_900). It
+is not signed off yet, and release 4.0 has not been made: its sign-off has
+not been run to its end on the current layout (Status).
 
 ![placed layout](doc/layout.png)
 
@@ -53,8 +60,11 @@ both configurations: release 2.0 (signoff/fqs.toml, 31 checks
 passed) and release 2.1 (signoff/fqs_eco.toml, 32 passed), each
 with the lock compared and its figures agreeing with its record run, in
 every mode at SS and FF. The project's own checks passed on both layouts
-(9 of 9 and 10 of 10). Run release-3.0, from a fresh clone of commit
-7f891cc, gave the same verdicts and layouts for both (Building). Release 2.0
+(9 of 9 and 10 of 10). A rebuild of every layout in a fresh clone of
+commit 7c96217 with an empty build folder and HOME (Building) gave release
+2.0's and release 2.1's final DEFs byte for byte (19f868a5..., 26aee529...)
+and views equal to views/ and views/2.1; no sign-off run was made on that
+rebuild. Release 2.0
 (tag `v2.0`, doc/release_2.0.rst) and
 releases 1.2, 1.1 and 1.0 stay as tagged; Building gives the commit of each.
 
@@ -99,9 +109,16 @@ netlist.
 | Coverage | 90% lines and branches | 99.1% lines, 99.5% branches | sign-off |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 control; the draw held two gate lines, both caught | sign-off |
 
-Nothing is open in signoff/pending.
+Nothing of fqs is open in signoff/pending.
 
-Known weaknesses and estimates: the memories have typical views only, so
+Known weaknesses and estimates: the bench misses one fault of the head-slot
+logic. Where a pick's resolve and an arrival land on the same list in one
+step and the resolve brings the list's tail, a head slot that takes the
+resolve's value instead of the arrival's delivers a header that has gone.
+Release 2.0's locked bench takes a list through that step only on subqueue
+2, so a copy with the fault on subqueue 16, list 0 passes all twelve runs
+(review row D10, runs/sq64_mutant28.rst). The derivative's bench patch has
+a directed test for it, and the locked bench was not changed. The memories have typical views only, so
 paths through them, their power and their share of the IR drop are
 estimates. Capture cycles have `scan_en` at 0 and still read and write the
 memories at addresses from the loaded flops, so what the memory test left is
@@ -142,21 +159,36 @@ is 1.
 
 ### fqs_sq64
 
-`fqs_sq64` is **not signed off**. Run record-sq64 (`signoff run
-signoff/fqs_sq64.toml --record` in the workspace on commit bb0ac8d's
-layout, runs/sq64_closure.rst) passed 29 checks, with the lock compared,
-and failed the goals on `mutants_percent` alone: 27 of 30 mutants caught,
-against the goal of 30 of 30 that release 2.1 reached. The item stands in
-signoff/pending with a reason that starts with `tool:`. The mutants check
-keeps a mutant that its proof cannot show harmless within 20 s of CPU, and
-at 64 subqueues the proofs of the three survivors did not finish. Two of
-them hold a clock gate open, whose registers reload their own values, so
-no test can catch them. The third writes a list head that is not seen at
-the ports in any run, also with four added tests that reach its step
-(runs/sq64_closure.rst). In place of the proof stand the bench runs on
-copies with the third change and, for the other two, the RTL's assertion
-that the gate enables cover every change, which every bench run checks.
-Release 2.1 stays the delivered layout.
+`fqs_sq64` is **not signed off**, and release 3.0 has not been made (there
+is no tag `v3.0`). Its current layout, with the leakage recovery of
+runs/sq64_leakage.rst, was rebuilt in a fresh clone of commit 7c96217 with
+an empty build folder and HOME, and its LEF and Liberty views equal
+views/sq64 byte for byte. Run record-sq64-3 (`signoff run
+signoff/fqs_sq64.toml --record` on that layout) passed 23 checks, the lock
+compared and the committed views rebuilt among them, and was stopped after
+3 hours 20 minutes, while the timing audit of its constraint checks (`sdc`,
+`constrained`, `exceptions`, `clocks`) had not ended in any mode; `routing`,
+`goals`, `faults` and `record` had not reported. Its mutants check caught
+28 of 30 drawn mutants and 19 of 20 control mutants against the goals of 30
+and 20. The survivors are mutants 11 and 29, as in the first record, and
+control mutant 109, `u_drr.active_all` stuck at 1 in the enable of
+age-matrix row 27's clock gate. Each of the three holds a clock gate open
+whose registers then reload their own values: no subqueue at or above the
+gate's index is in the early enable set, and neither a wrap of the age
+counter nor `active_all` is on, so no test can catch them. The sign-off's
+proof of such a mutant runs under a fixed limit of CPU time and did not
+finish on these; the first record had caught all 20 control mutants.
+The goal rows stand in signoff/pending with a reason that starts with
+`tool:`, and what stands in for the proofs is the flow state's assertion
+that every subqueue that changes in a step is in that set, which every bench
+run checks in every cycle. Mutant 28 of the first record was a real fault
+that the bench missed, and a directed test now catches it
+(runs/sq64_mutant28.rst). Run record-sq64-4 (`--record --only
+bench,size,placement,routing,power,slack`) renewed the figures of those
+checks in runs/signoff.csv: setup at SS +63.3 ps, hold at FF +5.1 ps and
+68.0 mW at the virus, as the partial runs of the earlier build had read. A whole sign-off run of this layout
+and the release run are still to be made. Release 2.1 stays the delivered
+830 MHz layout.
 
 ![placed layout of fqs_sq64](doc/layout_sq64.png)
 
@@ -165,56 +197,122 @@ the same plan as release 2.0's: the pool cluster in its five columns at the
 top, centred in the wider die, the link memories in the larger control area
 below it, and the pins on the same edges in the same order.
 
-Figures are those of run record-sq64 and of the own checks on the same
-layout, unless a row says otherwise, and run release-3.0 repeated them
-from a fresh clone (Building).
+Figures are those of run record-sq64-4, of the partial runs sq64-slack2 and
+sq64-ir2 on the same layout before the machine was reset, and of the own
+checks on the rebuilt layout (run own-3.0-4.0, in the clone of commit
+7c96217), unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained enqueue, dequeue and eviction rates | 100% each | 100%, 100%, 100% | bench |
 | Grant to header | at most 5 cycles | 4 cycles, checked on every header | every bench run |
 | No memory enabled while `scan_en` is 1 | every enable pin at 0 | 14 pins at 0 on all 580 `clk` edges of the flush; at 0 through the `scan_hold` run | own (scan flush), bench and gate level |
-| Setup, every mode, SS | slack >= 0; goal +50 ps | +92.4 ps (func, capture, mbist, on `deq_grant` into the pick queue), shift +3170.7 ps; pick loop +126.9 ps | sign-off |
-| Hold, every mode, SS and FF | slack >= 0; goal +5.0 ps | +5.7 ps at FF (pool write data into a 256x128 memory), +22.7 ps at SS | sign-off |
-| Hold cells | at most 1% of the standard cells (690) | 106 | own (check_cells) |
-| Standard cells other than spare cells and taps | at most 20% over synthesis (69,329) | 68,532 (67,817 function, 609 delay-cell port buffers, 106 hold) | own (check_cells) |
-| Spare cells | 0.5 to 1%, every cell within 30 um of a group | 533 in 41 groups (0.77%), largest distance 27.1 um | own (check_spares) |
-| Static IR drop at virus power | 2.4% per rail; release goal 0.93% | VDD 0.69% (4.81 mV), VSS 0.83% (5.83 mV); 0.86% and 1.04% at 1.25 times | sign-off; maps in doc/ir |
-| Power at the virus | recorded | 68.4 mW, 42.2 mW of it in the memories | sign-off |
+| Setup, every mode, SS | slack >= 0; goal +50 ps | +63.3 ps (func, capture, mbist, on `deq_grant` into the pick queue), shift +3141.5 ps; pick loop +71.5 ps | sign-off |
+| Hold, every mode, SS and FF | slack >= 0; goal +5.0 ps | +5.1 ps at FF (a scan hop in the age matrix), +20.6 ps at SS; pool write data into a 256x128 memory +6.5 ps at FF, an estimate, since the memory's view is typical only | sign-off |
+| Hold cells | at most 1% of the standard cells (690) | 75 | own (check_cells) |
+| Standard cells other than spare cells and taps | at most 20% over synthesis (69,329) | 68,045 (67,361 function, 609 delay-cell port buffers, 75 hold) | own (check_cells) |
+| Spare cells | 0.5 to 1%, every cell within 30 um of a group | 533 in 41 groups (0.78%), largest distance 27.1 um | own (check_spares) |
+| Static IR drop at virus power | 2.4% per rail; release goal 0.95% | VDD 0.69% (4.83 mV), VSS 0.85% (5.94 mV); 0.86% and 1.06% at 1.25 times | sign-off; maps in doc/ir |
+| Power at the virus | recorded | 68.0 mW, 42.2 mW of it in the memories (record-sq64: 68.4 mW) | sign-off |
+| Leakage | recorded | 1.65 mW at TT (record-sq64: 1.80 mW); 2.15 mW at SS in the flow (2.98 mW) | sign-off, flow |
 | Memory BIST through the TAP, final netlist | passes, and the fault run fails on each memory | passes; the fault runs fail as required | gate level, faults |
-| SLVT share | at most 25% of cells | 21.7% | own |
+| SLVT share | at most 12% of cells (the requirements allow 25%) | 5.5% (record-sq64: 21.7%) | own |
 | Scan chains | at most 32, none over 400 flops | 32, longest 324 | own |
 | Scan shift and capture | flush passes; no unknown captured after the memory test, no preset | passes; none in 2,048 loads | own |
 | No unknown control output after reset | none | none (3 seeds, four-state) | own |
-| Outline | 3:2 at 53% of the netlist entering placement; die area 41,605 to 42,445 um2 | 53.0% planned, 55% at global placement, 55.1% final; 167.724 by 250.560 um, 42,025 um2 | flow/floorplan.tcl, sign-off |
-| Instances | recorded | 76,816 without fill (68,532 cells, 533 spare cells, 7,739 taps, 12 macros); 57,774 cells and 10,186 registers after synthesis | final layout, synthesis |
-| Clock tree | recorded | insertion 237.9 ps at SS, skew 34.1 ps | sign-off |
+| Outline | 3:2 at 53% of the netlist entering placement; die area 41,605 to 42,445 um2 | 53.0% planned; 167.724 by 250.560 um, 42,025 um2 | flow/floorplan.tcl, sign-off |
+| Instances | recorded | 76,329 without fill (68,045 cells, 533 spare cells, 7,739 taps, 12 macros); 57,774 cells and 10,186 registers after synthesis | final layout, synthesis |
+| Clock tree | recorded | not read on this layout: the `clocks` check of run record-sq64-3 had not ended | sign-off |
 | Router and DRC violations | none | 0 router, 0 DRC | sign-off |
-| Coverage | 99.0% lines, 99.4% branches | 99.1% lines, 99.5% branches | sign-off |
-| Mutants caught | goal 30 of 30 and 20 of 20 control | 27 of 30 (open, tool), 20 of 20 control | sign-off |
+| Coverage | 99.0% lines, 99.4% branches | the coverage check passed (record-sq64-3) with two points left, an `elsif` of the flow state and a `default` of the memory test; the percentages, which a run prints at its end, were not reached | sign-off |
+| Mutants caught | goal 30 of 30 and 20 of 20 control | 28 of 30 and 19 of 20 control (open, tool; run record-sq64-3) | sign-off |
 
-The derivative's table against release 2.1:
+Known weaknesses of the derivative: besides the open mutant goals, the
+sign-off's timing audit did not end within about 2 hours 45 minutes in any
+mode on this layout, so `sdc`, `constrained`, `exceptions`, `clocks`,
+`routing`'s whole-run result, `faults`, `goals` and `record` have not
+reported on it in a whole run (record-sq64-4 passed `routing` alone). The
+mutants check's proof runs under a fixed limit of CPU time: the first
+record counted 20 of 20 control mutants and record-sq64-3, with other runs
+beside it, 19 of 20, so the count can differ between runs. Hold at FF keeps +5.1 ps on a scan
+hop. The flow reads setup at SS 3 ps below
+sign-off on this layout (+60.0 against +63.3 ps). The IR drop needed no
+strap change, so doc/ir has no before and after maps for it.
 
-| Figure | fqs (2.1) | fqs_sq64 |
-|---|---|---|
-| Subqueues | 32 | 64 |
-| Die | 153.5 by 229.2 um (35,179 um2) | 167.7 by 250.6 um (42,025 um2) |
-| Cells after synthesis, registers | 32,488, 6,040 | 57,774, 10,186 |
-| Standard cells in the layout | 38,122 | 68,532 |
-| Setup SS, hold FF | +62.5 ps, +6.5 ps | +92.4 ps, +5.7 ps |
-| Power at the virus | 62.8 mW | 68.4 mW |
-| Worst IR drop | 0.77% (VSS) | 0.83% (VSS) |
-| Hold cells | 249 | 106 |
-| Longest scan chain | 190 | 324 |
+### fqs_900
 
-Known weaknesses of the derivative: besides the open mutant goal, hold at
-FF keeps +5.7 ps, on the pool's write data into a 256x128 memory whose view
-is typical only. The SLVT share is 21.7% of the 25% allowed, against 10.7%
-on a run with the chains in location order, for a cause not traced. The
-flow reads setup at SS about 24 ps below sign-off here, 15 ps of it from its
-extraction (runs/setup_gap.rst). The IR drop needed no strap change, so
-doc/ir has no before and after maps for it. The derivative's clean run from
-a fresh clone, run release-3.0, passed every check but that goal (Building).
+`fqs_900` is **not signed off yet**, and release 4.0 has not been made
+(there is no tag `v4.0`). It is release 2.1's RTL with no change of its
+own, synthesized and laid out for 1.111 ns with release 2.0's repair
+margins, gate inputs timed alone in the last stage and the chains ordered by
+clock net (runs/900_closure.rst). Its layout was rebuilt in a fresh clone
+of commit 7c96217 with an empty build folder and HOME, with views equal to
+views/900 byte for byte. Run record-900-2 (`signoff run
+signoff/fqs_900.toml --record` on it, three jobs beside the derivative's
+record) passed 24 checks and was stopped in its timing audit after 1 hour
+48 minutes; its mutants check caught 30 of 30 drawn mutants and 19 of 20
+control mutants, against the goals of 30 and 20. The survivor, control
+mutant 102, is `u_drr.active_all` stuck at 1 in the enable of age-matrix
+row 27's clock gate, the derivative's mutant 109 at 32 subqueues, and no
+test can catch it for the reason given above. Run record-900-3 (the same command with all
+cores, alone on the machine) passed the same 24 checks, left the same
+survivor, and was stopped after 1 hour 35 minutes, its timing audit still
+running in all four modes; the goal row stands in signoff/pending with a
+reason that starts with `tool:`, and the flow state's assertion stands in.
+Run record-900-4 (`--record --only bench,size,placement,routing,power,slack`)
+recorded the figures of those checks in runs/signoff.csv. A whole sign-off
+run of this layout and the release run are still to be made. Its first
+measurement, release 2.0's and 2.1's layouts timed at 1.111 ns, had read
+-31.5 ps at SS (runs/900_first_measurement.rst).
+
+![placed layout of fqs_900](doc/layout_900.png)
+
+The picture, drawn by `make 900-picture` from the placed layout with its
+spare cells (the rebuilt layout drew the same file), shows the speed
+grade's block in release 2.0's outline and floorplan.
+
+Figures are those of run record-900-4 and of the own checks on the rebuilt
+layout (run own-3.0-4.0), unless a row says otherwise.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sustained enqueue, dequeue and eviction rates | 100% each, at 1.111 ns | 100%, 100%, 100% (the bench's clock at 1.112 ns, the simulator's 1 ps precision) | bench |
+| Grant to header | 4 cycles, every header | 4 cycles, checked on every header | every bench run |
+| No memory enabled while `scan_en` is 1 | every enable pin at 0 | 14 pins at 0 on all 446 `clk` edges of the flush; the `scan_hold` run passes in the bench | own (scan flush), bench |
+| Setup, every mode, SS | slack >= 0; goal +30 ps | +71.5 ps (func, capture and mbist, the pick loop into the deficit) | sign-off |
+| Hold, every mode, SS and FF | slack >= 0; goal +5.0 ps | +5.4 ps at FF, on `enq_hdr[81]` into its input register | sign-off |
+| Hold cells | at most 1% of the standard cells (415) | 150 | own (check_cells) |
+| Standard cells other than spare cells and taps | at most 41,577 | 39,446 (38,688 function, 608 delay-cell port buffers, 150 hold) | own (check_cells) |
+| Spare cells | 0.5 to 1%, every cell within 30 um of a group | 455 in 35 groups, largest distance 28.6 um | own (check_spares) |
+| Static IR drop at virus power | 2.4% per rail; release goal 1.19% | VDD 0.73% (5.09 mV), VSS 1.09% (7.60 mV); 0.91% and 1.36% at 1.25 times (run record-900-2) | sign-off; maps in doc/ir |
+| Power at the virus | recorded | 69.0 mW, with the 256x128 memories' adder of 1.22 mW each derived at 900 MHz | sign-off |
+| Memory BIST through the TAP, final netlist, at 1.111 ns | passes, and the fault run fails on each memory | passes in the gate-level runs of record-900-2 and record-900-3; the fault runs on each memory, which the `faults` check makes, have not reported on this layout | gate level |
+| SLVT share | at most 25% of cells | 7.1% | own |
+| Scan chains | at most 32, none over 400 flops | 32, longest 190 | own |
+| Scan shift and capture | flush passes; no unknown captured after the memory test, no preset | passes; none in 2,048 loads | own |
+| No unknown control output after reset | none | none (3 seeds, four-state) | own |
+| Outline and abstract | release 2.0's; die area 35,170 to 35,190 um2 | 153.468 by 229.230 um (35,179 um2), LEF byte for byte release 2.0's | own (check_abstract), sign-off |
+| Control area | at most the floorplan's 60% ceiling | 58.5% planned; cells placed in the area fill 34.2% of it at the end (release 2.0: 34.8%) | floorplan report, runs/900_closure.rst |
+| Instances | recorded | 47,257 without fill (39,446 cells, 455 spare cells, 7,344 taps, 12 macros); 32,988 cells and 6,040 registers after synthesis | final layout, synthesis |
+| Clock tree | recorded | not read on this layout: the `clocks` check had not ended in either record run | sign-off |
+| Router and DRC violations | none | 0 router, 0 DRC | sign-off |
+| Coverage | 99.0% lines, 99.4% branches | the coverage check passed (record-900-2, record-900-3); the percentages, which a run prints at its end, were not reached | sign-off |
+| Mutants caught | 30 of 30 and 20 of 20 control | 30 of 30 and 19 of 20 control (open, tool; record-900-2 and record-900-3) | sign-off |
+
+The three products side by side:
+
+| Figure | fqs (2.1) | fqs_sq64 (3.0 candidate) | fqs_900 (4.0 candidate) |
+|---|---|---|---|
+| Subqueues, clock | 32, 1.205 ns | 64, 1.205 ns | 32, 1.111 ns |
+| Die | 153.5 by 229.2 um (35,179 um2) | 167.7 by 250.6 um (42,025 um2) | 153.5 by 229.2 um (35,179 um2) |
+| Cells after synthesis, registers | 32,488, 6,040 | 57,774, 10,186 | 32,988, 6,040 |
+| Standard cells in the layout, hold cells | 38,122, 249 | 68,045, 75 | 39,446, 150 |
+| Setup SS, hold FF | +62.5 ps, +6.5 ps | +63.3 ps, +5.1 ps | +71.5 ps, +5.4 ps |
+| Power at the virus | 62.8 mW | 68.0 mW | 69.0 mW |
+| Worst IR drop | 0.77% (VSS) | 0.85% (VSS) | 1.09% (VSS) |
+| SLVT cells | 3.2% | 5.5% | 7.1% |
+| Longest scan chain | 190 | 324 | 190 |
+| Signed off | yes | no (mutant goals open) | no (control mutant goal open) |
 
 ## Repository
 
@@ -223,14 +321,15 @@ a fresh clone, run release-3.0, passed every check but that goal (Building).
 | rtl/ | SystemVerilog RTL, one module per file, top `fqs` |
 | model/ | reference model of the specification |
 | tb/ | self-checking testbench, four-state and scan benches, macro and clock-gate models |
-| constraints/ | one SDC per mode (func, shift, capture, mbist) over a shared file |
+| constraints/ | one SDC per mode (func, shift, capture, mbist) over a shared file, and in constraints/900 those of the speed grade at 1.111 ns |
 | flow/ | one layout script per stage |
-| views/ | the LEF and the slow and fast Liberty of release 2.0's layout (`make views`), in views/2.1 those of release 2.1 (`make eco-views`), in views/sq64 those of fqs_sq64 (`make sq64-views`), and in views/eco those of release 1.2 |
+| views/ | the LEF and the slow and fast Liberty of release 2.0's layout (`make views`), in views/2.1 those of release 2.1 (`make eco-views`), in views/sq64 those of fqs_sq64 (`make sq64-views`), in views/900 those of fqs_900 (`make 900-views`), and in views/eco those of release 1.2 |
 | eco/ | release 2.1's RTL and bench patches, and the checksum of release 2.0's final layout that its ECO starts from |
 | sq64/ | the derivative's RTL and bench patches, applied after eco/'s |
+| 900/ | the speed grade's bench patch, applied after eco/'s |
 | tools/ | everything that names a particular tool: see tools/README.rst |
 | scripts/ | stage runner, floorplan, abstract, SLVT, cell count, spare cell, scan and IR-map checks, IR figures by place, bump feed points, CI steps |
-| signoff/ | sign-off configurations of release 2.0 (fqs.toml), release 2.1 (fqs_eco.toml) and fqs_sq64 (fqs_sq64.toml), the specification's limits, bump feed points, open items |
+| signoff/ | sign-off configurations of release 2.0 (fqs.toml), release 2.1 (fqs_eco.toml), fqs_sq64 (fqs_sq64.toml) and fqs_900 (fqs_900.toml), the specification's limits, bump feed points, open items |
 | doc/ | specification, plan, design review, integration notes, IR maps, release notes |
 | runs/ | table and records of the runs that decided something |
 | tests/cases/ | test inputs written by the project, each seen failing a check |
@@ -255,7 +354,8 @@ build/ should be a link to a folder outside the checkout (for example under
 | `make views` | synthesis to GDS, LEF, Liberty (slow and fast), netlist, SPEF of each corner and SDC of each mode under build/flow/views |
 | `make eco-views` | release 2.1: the views above, then the ECO stage on release 2.0's final layout and the same views of the ECO layout under build/eco/views |
 | `make sq64-views` | the derivative fqs_sq64: its patched copy in build/sq64/tree, then the same flow and views under build/sq64/flow/views; `make sq64-TARGET` runs any target on the derivative |
-| `make signoff` | the three layouts and the patched copy's synthesis, the sign-off runs of signoff/fqs.toml (release 2.0), signoff/fqs_eco.toml (release 2.1) and signoff/fqs_sq64.toml (fqs_sq64) one after the other, then the project's own checks on each layout; `SIGNOFF_FLAGS=--record` records the runs' figures, and `SIGNOFF_FLAGS=--release`, in a later run, applies the release bars against them |
+| `make 900-views` | the speed grade fqs_900: its patched copy in build/900/tree, then the same flow and views at 1.111 ns under build/900/flow/views; `make 900-TARGET` runs any target on the speed grade |
+| `make signoff` | the four layouts and the patched copy's synthesis, the sign-off runs of signoff/fqs.toml (release 2.0), signoff/fqs_eco.toml (release 2.1) and signoff/fqs_900.toml (fqs_900) one after the other, with signoff/fqs_sq64.toml (fqs_sq64) beside them (`SIGNOFF_JOBS` and `SQ64_SIGNOFF_JOBS` cores, 6 and 8), then the project's own checks on each layout; `SIGNOFF_FLAGS=--record` records the runs' figures, and `SIGNOFF_FLAGS=--release`, in a later run, applies the release bars against them, except to fqs_sq64 and fqs_900 while their mutant rows are open |
 | `make ci` | the landing checks below |
 
 Every release is rebuilt from its commit, since a clone does not carry the
@@ -269,6 +369,7 @@ tags: check out the commit in a clean checkout, then run `make signoff`.
 | 2.0 | b89c7d0 | `v2.0` | release 2.0 |
 | 2.1 | b4ebb46 | `v2.1` | release 2.0 and its ECO, release 2.1 |
 | 3.0 candidate | 7f891cc | none | release 2.0 and its ECO, release 2.1, fqs_sq64 (not signed off) |
+| 3.0 and 4.0, not made | main | none | release 2.0 and its ECO, release 2.1, fqs_sq64 and fqs_900 (neither signed off while its mutant row is open) |
 
 The chip takes release 2.1's views from views/2.1; views/ keeps release
 2.0's, against which the abstract check compares release 2.1's LEF, and
@@ -285,6 +386,20 @@ release bars do not allow open (30 checks passed, record 23 of 23). The own
 checks passed on each layout (9, 10 and 8 checks), and make exited 2 because
 of fqs_sq64's verdict. The commits after 7f891cc change only documents and
 run records.
+
+The builds of the four layouts, in a fresh clone of commit 7c96217 beside
+the lock with an empty build folder and HOME (two make calls side by side at
+eight threads each: release 2.0, its ECO and fqs_900 in one, fqs_sq64 in the
+other), took 928 s and gave final DEFs of release 2.0 19f868a5... and
+release 2.1 26aee529..., as released, fqs_sq64 db6dfb37... and fqs_900
+7d42ac3d..., and every view that views/, views/2.1, views/sq64 and views/900
+hold equalled the rebuilt one byte for byte. The sign-off's timing audit
+(behind `sdc`, `constrained`, `exceptions` and `clocks`) then took hours a
+mode on these layouts: about 2 hours 45 minutes without ending in each of
+fqs_sq64's four modes, and 61 minutes for the one mode of fqs_900 that ran
+alone (runs/sq64_leakage.rst, runs/900_closure.rst). `make signoff`
+therefore runs fqs_sq64's sign-off beside the other three; its whole run
+was not made on this commit.
 
 Each stage reruns only when the content of its inputs changes. The flow
 runs at a fixed thread count (`THREADS`, 8 by default), at which a run
@@ -324,7 +439,18 @@ passed and failed steps:
    outline (`make sq64-ci-flow`), the equivalence of that netlist
    (`make sq64-lec`), and `signoff run signoff/fqs_sq64.toml --early` on the
    placed layout. The floorplan check's case also holds the release
-   floorplan against the derivative's outline, where it must fail.
+   floorplan against the derivative's outline, where it must fail. The
+   derivative's bench also runs on a copy whose pick resolve overwrites the
+   head slot that an arrival takes, where its directed run must fail;
+10. the speed grade's patched copy (`make 900-tree`),
+   `signoff run signoff/fqs_900.toml --only lock,design,bench` on it, its
+   flow through global placement (`make 900-ci-flow`) and
+   `signoff run signoff/fqs_900.toml --early` on the placed layout.
 
-A local run of `.ci/run` on a fresh clone of commit f732233 with an empty
-HOME passed 26 steps of 26 in 12 minutes 27 seconds, beside a sign-off run.
+A local run of `.ci/run` on a fresh clone of commit 7c96217, with an empty
+HOME and a bare environment, passed 31 steps of 31 in 59 minutes, while the
+four layouts were built and two sign-off runs went on beside it; the
+longest steps were the scan hold run's fault copies (688 s), the
+derivative's directed run on its fault copy (480 s) and its bench (302 s).
+An earlier run on commit f732233, with 26 steps, took 12 minutes 27 seconds
+beside one sign-off run.
