@@ -61,7 +61,10 @@
     "files": [
       "tb/cells/ICGx1_ASAP7_75t_R.sv",
       "model/fqs_model.sv",
-      "tb/fqs_tb.sv"
+      "tb/fqs_tb.sv",
+      "tb/macros/fakeram_256x128.sv",
+      "tb/macros/fakeram_256x64.sv",
+      "tb/macros/fakeregfile_128x64.sv"
     ],
     "inc": [],
     "data": [],
@@ -72,7 +75,7 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=random +seed=4",
-      "+test=random +seed=5",
+      "+test=scan_hold +seed=5",
       "+test=directed",
       "+test=aging",
       "+test=resets",
