@@ -67,8 +67,8 @@ global-place: scan
 		--outputs $(FLOW_DIR)/global_place.odb --env $(STAGE_ENV) -- $(PNR) flow/global_place.tcl
 
 # location orders each chain by place alone, domain keeps the flops of one
-# clock net together along it (flow/scan_stitch.tcl)
-export SCAN_ORDER ?= location
+# clock net together along it, which needs fewer hold cells (flow/scan_stitch.tcl)
+export SCAN_ORDER ?= domain
 
 place: global-place
 	@$(STAGE) --name scan_stitch --inputs $(FLOW_DIR)/global_place.def flow/scan_stitch.tcl flow/read_design.tcl $(SDC_ALL) \
@@ -193,9 +193,8 @@ export ECO_SETUP_MARGIN := 5
 # extraction may read above sign-off's (doc/plan.rst).
 export ECO_HOLD_MARGIN := 7
 export ECO_SLEW_MARGIN := 5
-# 1 times inputs on one net one at a time, as sign-off does (runs/setup_gap.rst).
-# Release 2.0 keeps 0, since its hold repair was made so.
-export ECO_INPUTS_ALONE := 0
+# 1 times inputs on one net one at a time, as sign-off does (runs/setup_gap.rst)
+export ECO_INPUTS_ALONE := 1
 # setup slack at SS that leakage recovery on the routed layout keeps, in ps, or off
 export ECO_VT_MARGIN := off
 ECO_ENV := $(STAGE_ENV) FAST_LIBS HOLD_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_INPUTS_ALONE ECO_VT_MARGIN
@@ -246,56 +245,6 @@ views: gds
 	done
 	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/views/$(DESIGN_TOP).gds
 
-# release 2.1: memory enables held off in scan shift, as a metal-only ECO on
-# release 2.0's final layout (doc/eco.rst)
-ECO_DIR ?= build/eco
-ECO_TREE := $(ECO_DIR)/tree
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_RTL_FILES = $(addprefix $(ECO_TREE)/,$(RTL_FILES))
-ECO_STAGE := python3 scripts/stage.py --dir $(ECO_DIR)
-
-.PHONY: eco-tree eco-synth eco-layout eco-gds eco-views
-eco-tree:
-	@python3 scripts/eco_tree.py --tree $(ECO_TREE) $(ECO_PATCHES)
-
-eco-synth: eco-tree
-	@$(ECO_STAGE) --name synth --inputs $(ECO_RTL_FILES) $(SYNTH_SCRIPT) $(SDC_ALL) --outputs $(ECO_DIR)/synth.v \
-		--env $(STAGE_ENV) -- env LIB_FILES="$(FLOW_LIBS)" LEF_FILES="$(FLOW_LEFS)" DONT_USE="$(SYNTH_DONT_USE)" \
-		RTL_FILES="$(ECO_RTL_FILES)" REPORT_DIR=$(ECO_DIR) NETLIST=$(ECO_DIR)/synth.v $(SYNTH) $(SYNTH_SCRIPT)
-
-# The ECO starts only from a rebuild that equals release 2.0's final layout.
-eco-layout: fill
-	@echo "$$(cat eco/release_2.0.sha256)  $(FLOW_DIR)/final.def" | sha256sum --check --quiet || \
-		{ echo "eco-layout: $(FLOW_DIR)/final.def differs from release 2.0's final layout"; exit 1; }
-	@$(ECO_STAGE) --name eco_gate --inputs $(FLOW_DIR)/final.def flow/eco_gate.tcl $(PNR_HOOKS) $(SDC_ALL) \
-		--outputs $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/spares_used.txt \
-		--env $(STAGE_ENV) -- env RUN_DIR=$(ECO_DIR) ECO_START=$(FLOW_DIR)/final.odb $(PNR) flow/eco_gate.tcl
-	@for corner in slow fast; do \
-		$(ECO_STAGE) --name eco_check_$$corner --inputs $(ECO_DIR)/final.def flow/eco.tcl $(PNR_HOOKS) $(SDC_ALL) \
-			--env $(ECO_ENV) -- env RUN_DIR=$(ECO_DIR) ECO_CORNER=$$corner ECO_FROM=final ECO_TO=eco_check_$$corner \
-			ECO_CHECK=1 $(PNR) flow/eco.tcl || exit 1; \
-	done
-
-eco-gds: eco-layout
-	@$(ECO_STAGE) --name gds --inputs $(ECO_DIR)/final.def flow/gds.py $(GDS_CELLS) --outputs $(ECO_DIR)/final.gds \
-		--env FLOW_LEFS -- klayout -zz -r flow/gds.py -rd def_file=$(ECO_DIR)/final.def -rd gds_out=$(ECO_DIR)/final.gds \
-		-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(FLOW_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
-		-rd allow_empty="$(GDS_ALLOW_EMPTY)"
-
-eco-views: eco-gds
-	@$(ECO_STAGE) --name views_slow --inputs $(ECO_DIR)/final.def flow/views.tcl $(SDC_ALL) \
-		--outputs $(ECO_DIR)/views/$(DESIGN_TOP)_slow.lib $(ECO_DIR)/views/$(DESIGN_TOP).lef \
-		--env $(STAGE_ENV) -- env RUN_DIR=$(ECO_DIR) VIEW_CORNER=slow VIEW_LIBS="$(FLOW_LIBS)" $(PNR) flow/views.tcl
-	@$(ECO_STAGE) --name views_fast --inputs $(ECO_DIR)/final.def flow/views.tcl $(SDC_ALL) \
-		--outputs $(ECO_DIR)/views/$(DESIGN_TOP)_fast.lib \
-		--env $(STAGE_ENV) FAST_LIBS -- env RUN_DIR=$(ECO_DIR) VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS)" $(PNR) flow/views.tcl
-	@for mode in $(MODES); do \
-		$(ECO_STAGE) --name views_sdc_$$mode --inputs $(ECO_DIR)/final.def flow/views_sdc.tcl $(SDC_ALL) \
-			--outputs $(ECO_DIR)/views/$(DESIGN_TOP)_$$mode.sdc --env $(STAGE_ENV) -- \
-			env RUN_DIR=$(ECO_DIR) VIEW_MODE=$$mode VIEW_SDC=constraints/fqs_$$mode.sdc $(PNR) flow/views_sdc.tcl || exit 1; \
-	done
-	cp $(ECO_DIR)/final.gds $(ECO_DIR)/views/$(DESIGN_TOP).gds
-
 # four-state checks of the RTL and the stitched netlist
 VERIF_DIR ?= build/verif
 SIM_MODELS := tb/cells/ICGx1_ASAP7_75t_R.sv $(wildcard tb/macros/*.sv)
@@ -317,7 +266,8 @@ xcheck:
 SCAN_NETLIST ?= $(FLOW_DIR)/detail_place.v
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 SCAN_WORK ?= $(VERIF_DIR)/scan
-SCAN_OPTIONS ?=
+# checks that no memory is enabled while scan_en is 1
+SCAN_OPTIONS ?= --plusarg +memory_enables_off
 
 .PHONY: scan-flush
 scan-flush: place
@@ -339,55 +289,19 @@ IR_MAPS ?= build/ir_maps/{rail}.png
 IR_MAP_RUN ?= $(SIGNOFF_OUT)
 OWN_CHECKS := check-slvt check-cells check-scan check-spares check-abstract scan-flush-final scan-capture-final xcheck ir-maps
 
-ECO_SIGNOFF_LOG ?= build/signoff_eco.log
-# the own checks on the ECO layout, with release 2.0's scan chains and the patched RTL
-ECO_OWN = FLOW_DIR=$(ECO_DIR) SIGNOFF_OUT=build/signoff/fqs_eco VERIF_DIR=build/verif-eco \
-	SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt IR_MAPS=build/ir_maps_eco/{rail}.png IR_MAP_RUN=build/signoff/fqs_eco \
-	RTL_FILES="$(ECO_RTL_FILES)" SPARES_OPTIONS="--used $(ECO_DIR)/spares_used.txt" ABSTRACT_REFERENCE=views/fqs.lef \
-	SCAN_OPTIONS="$(ECO_SCAN_OPTIONS)" CAPTURE_OPTIONS="$(ECO_CAPTURE_OPTIONS)" \
-	OWN_CHECKS="$(OWN_CHECKS) memory-enables-2.0" RELEASE_DIR=$(FLOW_DIR)
-ECO_SCAN_OPTIONS := --plusarg +memory_enables_off
-ECO_CAPTURE_OPTIONS := --plusarg +mbist_preload
+SIGNOFF_JOBS ?= 8
 
-# The release bars fail any open item, so the derivative and the speed grade
-# are judged without them while their mutant rows stand in signoff/pending.
-SQ64_SIGNOFF_FLAGS ?= $(filter-out --release,$(SIGNOFF_FLAGS))
-V900_SIGNOFF_FLAGS ?= $(filter-out --release,$(SIGNOFF_FLAGS))
-
-# OPEN passes only when every failing item is listed in signoff/pending. The
-# sign-off runs and the sub-makes sit on separate lines, so that make -n does
-# not start a whole run, and the own checks still run after a failed sign-off.
-# The derivative's run, the longest, goes beside the other three, which go
-# one after the other; each has a fixed number of jobs, so that two runs fit
-# in memory (four side by side ran out of it).
-SIGNOFF_JOBS ?= 6
-SQ64_SIGNOFF_JOBS ?= 8
-
-.PHONY: signoff own-checks memory-enables-2.0 $(OWN_CHECKS)
-signoff: views power-sources eco-views eco-synth sq64-views sq64-power-sources 900-views
-	@echo "signoff: release 2.0, its ECO and fqs_900 in turn, fqs_sq64 beside them, logs in $(SIGNOFF_LOG), $(ECO_SIGNOFF_LOG), $(V900_SIGNOFF_LOG) and $(SQ64_SIGNOFF_LOG)"
-	@(signoff run signoff/fqs_sq64.toml -j $(SQ64_SIGNOFF_JOBS) $(SQ64_SIGNOFF_FLAGS) > $(SQ64_SIGNOFF_LOG) 2>&1; echo $$? > $(SQ64_SIGNOFF_LOG).exit) & \
-	signoff run signoff/fqs.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).exit; \
-	signoff run signoff/fqs_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_LOG) 2>&1; echo $$? > $(ECO_SIGNOFF_LOG).exit; \
-	signoff run signoff/fqs_900.toml -j $(SIGNOFF_JOBS) $(V900_SIGNOFF_FLAGS) > $(V900_SIGNOFF_LOG) 2>&1; echo $$? > $(V900_SIGNOFF_LOG).exit; \
-	wait; cat $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(SQ64_SIGNOFF_LOG) $(V900_SIGNOFF_LOG)
-	@echo "=== own checks of release 2.0"; $(MAKE) --no-print-directory own-checks; own=$$?; \
-	echo "=== own checks of release 2.1"; $(MAKE) --no-print-directory own-checks $(ECO_OWN) || own=1; \
-	echo "=== own checks of fqs_sq64"; $(MAKE) --no-print-directory sq64-own-checks || own=1; \
-	echo "=== own checks of fqs_900"; $(MAKE) --no-print-directory 900-own-checks || own=1; \
-	for log in $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(SQ64_SIGNOFF_LOG) $(V900_SIGNOFF_LOG); do \
-		status=$$(cat $$log.exit); verdict=$$(tail -n 1 $$log); \
-		case "$$status:$$verdict" in \
-			"0:SIGNOFF PASS"*|"0:SIGNOFF OPEN"*) echo "signoff: $$verdict";; \
-			*) echo "signoff: FAIL, last line '$$verdict', exit $$status"; own=1;; \
-		esac; \
-	done; exit $$own
-
-# the memory enable assertion of the scan flush, seen failing on release 2.0's final netlist
-RELEASE_DIR ?= $(FLOW_DIR)
-
-memory-enables-2.0:
-	@FLOW_DIR=$(RELEASE_DIR) tests/cases/scan_memory_enable/run.sh
+.PHONY: signoff own-checks $(OWN_CHECKS)
+signoff: views power-sources
+	@echo "signoff: log in $(SIGNOFF_LOG)"
+	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).exit; \
+	cat $(SIGNOFF_LOG)
+	@echo "=== own checks"; $(MAKE) --no-print-directory own-checks; own=$$?; \
+	status=$$(cat $(SIGNOFF_LOG).exit); verdict=$$(tail -n 1 $(SIGNOFF_LOG)); \
+	case "$$status:$$verdict" in \
+		"0:SIGNOFF PASS"*|"0:SIGNOFF OPEN"*) echo "signoff: $$verdict";; \
+		*) echo "signoff: FAIL, last line '$$verdict', exit $$status"; own=1;; \
+	esac; exit $$own
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -430,7 +344,8 @@ scan-flush-final:
 CAPTURE_WORK ?= $(VERIF_DIR)/capture
 CAPTURE_LOADS ?= 2048
 CAPTURE_UNPRESET_LOADS ?= 8
-CAPTURE_OPTIONS ?=
+# the memory test through the TAP before the first load
+CAPTURE_OPTIONS ?= --plusarg +mbist_preload
 
 .PHONY: scan-capture scan-capture-final
 scan-capture: place
@@ -459,9 +374,8 @@ ir-maps:
 # built by the same targets in build/sq64 with the settings below
 SQ64_DIR ?= build/sq64
 SQ64_TREE := $(SQ64_DIR)/tree
-SQ64_PATCHES := $(ECO_PATCHES) sq64/rtl.patch sq64/bench.patch
+SQ64_PATCHES := sq64/rtl.patch sq64/bench.patch
 SQ64_RTL_FILES = $(addprefix $(SQ64_TREE)/,$(RTL_FILES))
-SQ64_SIGNOFF_LOG ?= build/signoff_sq64.log
 
 # Setup repair aims at 45 ps on global routes, which read about 12 ps under the
 # routed wires, and at 55 ps on the routed layout, for the goal of 50 ps at
@@ -475,7 +389,6 @@ SQ64_SETTINGS = FLOW_DIR=$(SQ64_DIR)/flow VERIF_DIR=$(SQ64_DIR)/verif RTL_FILES=
 	FLOORPLAN_CHECK_OPTIONS="--outline sized --die-area 41605 42445" \
 	SIGNOFF_CONFIG=signoff/fqs_sq64.toml SIGNOFF_OUT=build/signoff/fqs_sq64 IR_MAPS=build/ir_maps_sq64/{rail}.png \
 	IR_MAP_RUN=build/signoff/fqs_sq64 IR_LIMITS="$(SQ64_IR_LIMITS)" MAX_HOLD_CELLS=690 MAX_FUNCTION_CELLS=69329 \
-	SCAN_OPTIONS="$(ECO_SCAN_OPTIONS)" CAPTURE_OPTIONS="$(ECO_CAPTURE_OPTIONS)" \
 	OWN_CHECKS="$(filter-out check-abstract,$(OWN_CHECKS))"
 SQ64_IR_LIMITS := VDD=2.4 VSS=2.4
 
@@ -487,18 +400,16 @@ sq64-tree:
 sq64-%: sq64-tree
 	@$(MAKE) --no-print-directory $(SQ64_SETTINGS) $*
 
-# 900 MHz speed grade fqs_900: release 2.1's block with clk at 1.111 ns, in
+# 900 MHz speed grade fqs_900: the block with clk at 1.111 ns, in
 # release 2.0's outline and pins, built by the same targets in build/900 with
 # the settings below
 V900_DIR ?= build/900
 V900_TREE := $(V900_DIR)/tree
-# 900/rtl.patch joins the patches, after release 2.1's, once it exists.
-V900_PATCHES := $(ECO_PATCHES) $(wildcard 900/rtl.patch) 900/bench.patch
+V900_PATCHES := 900/bench.patch
 V900_RTL_FILES = $(addprefix $(V900_TREE)/,$(RTL_FILES))
 V900_SDC_DIR := constraints/900
 V900_SDC_ALL := $(wildcard $(V900_SDC_DIR)/*.sdc) constraints/fqs_ports.sdc
 V900_IR_LIMITS := VDD=2.4 VSS=2.4
-V900_SIGNOFF_LOG ?= build/signoff_900.log
 
 # Repair margins are release 2.0's. Hold cells are held to 1% of release
 # 2.0's limit of 41,577 standard cells, which stands in the same outline.
@@ -509,8 +420,7 @@ V900_SETTINGS = FLOW_DIR=$(V900_DIR)/flow VERIF_DIR=$(V900_DIR)/verif RTL_FILES=
 	FLOORPLAN_CORE=release PIN_PLACEMENT=release POWER_SOURCES=$(V900_DIR)/power_sources.toml \
 	ECO_INPUTS_ALONE=1 SCAN_ORDER=domain SLVT_MAX_PCT=25 MAX_HOLD_CELLS=415 MAX_FUNCTION_CELLS=41577 \
 	SIGNOFF_CONFIG=signoff/fqs_900.toml SIGNOFF_OUT=build/signoff/fqs_900 IR_MAPS=build/ir_maps_900/{rail}.png \
-	IR_MAP_RUN=build/signoff/fqs_900 IR_LIMITS="$(V900_IR_LIMITS)" ABSTRACT_REFERENCE=views/fqs.lef \
-	SCAN_OPTIONS="$(ECO_SCAN_OPTIONS)" CAPTURE_OPTIONS="$(ECO_CAPTURE_OPTIONS)"
+	IR_MAP_RUN=build/signoff/fqs_900 IR_LIMITS="$(V900_IR_LIMITS)" ABSTRACT_REFERENCE=views/fqs.lef
 
 .PHONY: 900-tree
 900-tree:

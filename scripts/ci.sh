@@ -59,10 +59,8 @@ step "abstract check fails on a moved pin and a changed obstruction" tests/cases
 step "spare cell check fails with a group removed" tests/cases/spare_distance/run.sh
 step "cell count check fails on too many hold or standard cells" tests/cases/cell_counts_over/run.sh
 step "capture check fails on a synchronizer stage off its chain" tests/cases/scan_capture_unknown/run.sh
-step "ECO: patched copy" make eco-tree
-step "sign-off of the ECO: lock, design, bench" signoff_only lock,design,bench eco signoff/fqs_eco.toml
 step "spare cell check fails on a used cell left out of the ECO's list" tests/cases/spare_used_unlisted/run.sh
-step "scan hold run fails with a memory gate removed or ahead of the test multiplexer" tests/cases/eco_gate_removed/run.sh
+step "scan hold run fails with a memory gate removed or ahead of the test multiplexer" tests/cases/memory_gate_removed/run.sh
 step "fqs_sq64: patched copy" make sq64-tree
 step "sign-off of fqs_sq64: lock, design, bench" signoff_only lock,design,bench sq64 signoff/fqs_sq64.toml
 step "fqs_sq64: directed run fails with a pick resolve over an arrival's head slot" tests/cases/sq64_bypass_resolve/run.sh

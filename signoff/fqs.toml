@@ -122,6 +122,16 @@ fails = "bench:run/test=mbist,mbist_fault=u_bank0_hdr0,u_bank0_hdr1,u_bank0_hdr2
 patch = "tests/cases/mbist_header_fault/hdr_compare.patch"
 fails = "bench:run/test=mbist,mbist_fault=u_bank0_hdr0,u_bank0_hdr1,u_bank0_hdr2,u_bank0_hdr3,u_bank0_desc,u_bank1_hdr0"
 
+# The scan hold run must fail with the gate taken out of the 256x128 wrapper,
+# and with the gate moved ahead of the memory test's multiplexer.
+[[fault]]
+patch = "tests/cases/memory_gate_removed/ram_ce_ungated.patch"
+fails = "bench:run/test=scan_hold,seed=5"
+
+[[fault]]
+patch = "tests/cases/memory_gate_removed/gate_before_mux.patch"
+fails = "bench:run/test=scan_hold,seed=5"
+
 # views kept in the repository, written by make views
 [[rebuilt]]
 committed = "views/fqs.lef"

@@ -5,8 +5,7 @@ design = "$v900/tree/design.json"
 # thread and ran past the default time-out once.
 patience = 3
 
-# Release 2.0's or release 2.1's layout is timed at 1.111 ns with
-# -D flow=build/flow or -D flow=build/eco, and -D v900=build/eco.
+# The block's own layout is timed at 1.111 ns with -D flow=build/flow.
 [vars]
 flow = "build/900/flow"
 v900 = "build/900"
@@ -132,15 +131,14 @@ build = "make 900-tree"
 fails = "bench:run/test=mbist,mbist_fault=u_bank0_hdr0,u_bank0_hdr1,u_bank0_hdr2,u_bank0_hdr3,u_bank0_desc,u_bank1_hdr0"
 
 # The scan hold run must fail with the gate taken out of the 256x128 wrapper,
-# and with the gate moved ahead of the memory test's multiplexer. Each patch
-# edits eco/rtl.patch, which make 900-tree then applies.
+# and with the gate moved ahead of the memory test's multiplexer.
 [[fault]]
-patch = "tests/cases/eco_gate_removed/ram_ce_ungated.patch"
+patch = "tests/cases/memory_gate_removed/ram_ce_ungated.patch"
 build = "make 900-tree"
 fails = "bench:run/test=scan_hold,seed=5"
 
 [[fault]]
-patch = "tests/cases/eco_gate_removed/gate_before_mux.patch"
+patch = "tests/cases/memory_gate_removed/gate_before_mux.patch"
 build = "make 900-tree"
 fails = "bench:run/test=scan_hold,seed=5"
 

@@ -128,15 +128,14 @@ build = "make sq64-tree"
 fails = "bench:run/test=mbist,mbist_fault=u_bank0_hdr0,u_bank0_hdr1,u_bank0_hdr2,u_bank0_hdr3,u_bank0_desc,u_bank1_hdr0"
 
 # The scan hold run must fail with the gate taken out of the 256x128 wrapper,
-# and with the gate moved ahead of the memory test's multiplexer. Each patch
-# edits eco/rtl.patch, which make sq64-tree then applies.
+# and with the gate moved ahead of the memory test's multiplexer.
 [[fault]]
-patch = "tests/cases/eco_gate_removed/ram_ce_ungated.patch"
+patch = "tests/cases/memory_gate_removed/ram_ce_ungated.patch"
 build = "make sq64-tree"
 fails = "bench:run/test=scan_hold,seed=5"
 
 [[fault]]
-patch = "tests/cases/eco_gate_removed/gate_before_mux.patch"
+patch = "tests/cases/memory_gate_removed/gate_before_mux.patch"
 build = "make sq64-tree"
 fails = "bench:run/test=scan_hold,seed=5"
 

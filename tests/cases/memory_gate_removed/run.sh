@@ -1,14 +1,14 @@
 #!/usr/bin/env bash
-# Two faults are patched into copies of eco/rtl.patch and built in scratch
-# trees. With the scan_en gate taken out of the 256x128 wrapper, the scan hold
+# Two faults are patched into copies of the tree. With the scan_en gate taken
+# out of the 256x128 wrapper, the scan hold
 # run must fail on a header macro's ce_in in its traffic window. With the gate
 # moved ahead of the test multiplexer, the traffic window must pass and the
 # window over the memory test must fail. In both, every other run of the bench
 # must still pass, and the unchanged tree must pass all of them.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
-case_dir=tests/cases/eco_gate_removed
-work="${CASE_WORK:-build/verif-cases/eco_gate_removed}"
+case_dir=tests/cases/memory_gate_removed
+work="${CASE_WORK:-build/verif-cases/memory_gate_removed}"
 run_name='test=scan_hold,seed=5'
 header_error='^ERROR .*memory enabled while scan_en is 1 .*u_bank[01]_hdr[0-3]\.u_ram ce_in is 1'
 traffic_held='^cycle [0-9]+: 14 memory enable pins held at 0 on 100 clk edges$'
@@ -28,19 +28,14 @@ bench_tree() {
     log=$dir/signoff/bench/run.$run_name.log
     echo "=== $name"
 
-    mkdir -p "$dir/source/eco"
-    cp eco/rtl.patch eco/bench.patch "$dir/source/eco/"
-    if [ -n "$fault" ] && ! patch -d "$dir/source" -p1 --quiet < "$fault"; then
+    mkdir -p "$dir/tree"
+    cp -r design.json rtl tb model signoff "$dir/tree/"
+    if [ -n "$fault" ] && ! patch -d "$dir/tree" -p1 --quiet < "$fault"; then
         echo "$name: $fault does not apply"
         return
     fi
-    if ! make --no-print-directory eco-tree ECO_DIR="$dir/eco" \
-        ECO_PATCHES="$dir/source/eco/rtl.patch $dir/source/eco/bench.patch"; then
-        echo "$name: make eco-tree failed"
-        return
-    fi
 
-    signoff run signoff/fqs_eco.toml -j 4 -D eco="$dir/eco" --only bench --out "$dir/signoff" > "$dir/signoff.log" 2>&1
+    (cd "$dir/tree" && signoff run signoff/fqs.toml -j 4 --only bench --out ../signoff) > "$dir/signoff.log" 2>&1
     status=$?
     grep -E '^(PASS|FAIL|SIGNOFF) ' "$dir/signoff.log"
     runs=$(ls "$dir"/signoff/bench/run.*.log 2>/dev/null | wc -l)
@@ -86,8 +81,8 @@ else
 fi
 
 if [ "$failed" -eq 0 ]; then
-    echo "eco_gate_removed: 1 passed, 0 failed"
+    echo "memory_gate_removed: 1 passed, 0 failed"
 else
-    echo "eco_gate_removed: 0 passed, 1 failed"
+    echo "memory_gate_removed: 0 passed, 1 failed"
     exit 1
 fi
