@@ -307,8 +307,9 @@ Consequences that the design relies on:
 * ``deq_next_len`` in cycle t is the length that a grant in cycle t receives,
   counting every grant before cycle t.
 * ``deq_nonempty`` in cycle t licenses a grant in cycle t+1, and such a grant
-  always finds a header. With a grant in every cycle, PQ settles at two
-  headers and ``deq_nonempty`` stays 1.
+  always finds a header while every grant is licensed. With a grant in every
+  cycle that ``deq_nonempty`` licenses, PQ settles at two headers and
+  ``deq_nonempty`` stays 1.
 * A header in PQ or claimed by a grant is never evicted, so a header is never
   both dequeued and evicted. The pick never takes a header evicted in the same
   step.
@@ -423,7 +424,7 @@ nothing.
 
 A write to ``QUANTUM`` below 64, or to ``THRESHOLD`` outside 8 to 512,
 completes with ``apb_pslverr`` and leaves the value unchanged. Other bits of
-the written word are ignored.
+the written word are ignored. Bits above a register's field read 0.
 
 The APB registers hold the master copy of the configuration. A configuration
 write while the core is running holds ``apb_pready`` low, for at most 12
@@ -437,8 +438,12 @@ A read of a register marked "core" takes a snapshot of the core's counter
 through a handshake, with ``apb_pready`` low for at most 12 ``pclk`` cycles.
 The value is taken from a core cycle after the access phase begins and
 before ``apb_pready`` rises. While the core is in reset or MBIST runs, such a
-read completes at once with ``apb_pslverr`` and reads 0. ``ID``, ``QUANTUM``,
-``THRESHOLD`` and ``STATUS`` complete without wait states.
+read completes at once with ``apb_pslverr`` and reads 0.
+
+Every access completes without wait states, except a configuration write and
+a read of a core register while the core is running, and an access just
+after an APB reset (see Resets). For these rules the core is in reset until
+``STATUS`` bit 0 shows its ports open, and again once it shows them closed.
 
 ``STATUS`` bit 2 (``EVICTING``) exists from release 1.2 on, and reads 0 in
 earlier releases. It shows a condition that the core evaluates once per
@@ -456,18 +461,23 @@ read. The window allows for a first synchronizer stage that resolves to the
 old value and for the clock latencies at the crossing. A condition that
 lasts less than a ``pclk`` cycle may never be seen.
 
-Bits 0, 1 and 2 are synchronized separately. A read within about 3 ``pclk``
-cycles of a core reset or of an MBIST start or end can therefore combine the
-old value of one bit with the new value of another, for example bit 1 and
-bit 2 both 1 just after an MBIST start.
+Bits 0 and 1 also come from core registers through two-stage synchronizers.
+Counted from the start of the ``clk`` cycle in which the ports open or close
+(bit 0), or in which the run starts or stops holding the core in reset (bit
+1), a read that completes more than 3 ``pclk`` cycles plus 1 ``clk`` cycle
+later returns the new value, and one that completes less than 3 ``pclk``
+cycles less 2 ``clk`` cycles later returns the old value. Bit 0 follows a
+closing 1 ``clk`` cycle later, because its register is cleared by the reset
+that closes the ports. The three bits are synchronized separately, so a read
+near such a change can combine the old value of one bit with the new value
+of another, for example bit 1 and bit 2 both 1 just after an MBIST start.
 
 Because a ``THRESHOLD`` write on a running core completes only after the core
 has taken the value, a ``STATUS`` read that starts after the write completes
 returns the condition against the new threshold. An APB reset alone clears
-neither the bit nor its synchronizer, so the bit keeps following the core.
-The core takes the reset value of ``THRESHOLD`` at most 6 ``pclk`` cycles
-after ``presetn`` rises, and the bit then follows the condition against that
-value. The first ``STATUS`` read after ``presetn``, ``rst_n`` or ``trst_n``
+neither the bit nor its synchronizer, so the bit keeps following the core,
+against the reset value of ``THRESHOLD`` once the core has taken it (see
+Resets). The first ``STATUS`` read after ``presetn``, ``rst_n`` or ``trst_n``
 rises, or after an MBIST run ends, follows the same window, so after a core
 reset or MBIST run it reads 0 until the occupancy reaches the threshold
 again.
@@ -489,8 +499,8 @@ running.
        counters and outputs of the core, and closes the enqueue and dequeue
        ports until the core holds the configuration from APB
    * - ``presetn``
-     - returns ``QUANTUM`` and ``THRESHOLD`` to their reset values, which then
-       reach the core; the core keeps running on its previous values until then
+     - returns ``QUANTUM`` and ``THRESHOLD`` to their reset values. The core
+       keeps running on its previous values until it takes them.
    * - ``trst_n``
      - returns the TAP to Test-Logic-Reset without any ``tck`` edge, selects
        ``IDCODE``, clears the MBIST control bit and aborts a running MBIST
@@ -499,14 +509,20 @@ While the ports are closed, arrivals are not accepted, ``deq_nonempty`` is 0,
 grants are ignored, and ``deq_valid`` and ``tlm_valid`` stay 0. Arrivals and
 grants in the first cycle after ``rst_n`` rises are therefore ignored. The
 ports open at most 100 ``clk`` cycles after ``rst_n`` rises, provided that
-``pclk`` runs and ``presetn`` is high. The cycle in which they open is
+``pclk`` runs and ``presetn`` is high. If ``presetn`` is low while the core
+waits for its configuration, the ports open at most 6 ``pclk`` cycles after
+``presetn`` last rises, or 100 ``clk`` cycles after ``rst_n`` rises if that
+is later. The cycle in which they open is
 reported by ``STATUS`` bit 0 but is otherwise free, so a testbench should
 offer traffic only after that bound.
 
 While ``presetn`` is low, ``apb_pready`` is 0 and no transfer is accepted.
 The APB logic leaves reset on the second ``pclk`` edge after ``presetn``
 rises, so an access that starts in the first cycle after it is served
-correctly with up to two added wait states.
+correctly with up to two added wait states. While ``presetn`` is low the
+core takes no reset value, and it takes the reset values of ``QUANTUM`` and
+``THRESHOLD`` at most 6 ``pclk`` cycles after ``presetn`` last rises, unless
+a configuration write has replaced them by then.
 
 Test access port and memory test
 --------------------------------
@@ -526,22 +542,27 @@ belong to the chip.
      - 32 bits, 0x1F05_1001 (0x1F05_2001 in ``fqs_sq64``), selected after reset
    * - ``MBIST_CTRL``
      - 1000
-     - 1 bit, run request
+     - 1 bit, run request, captures its current value
    * - ``MBIST_STATUS``
      - 1001
-     - 4 bits, captured as {fail, done, running, run request}
+     - 4 bits, captured as {fail, done, running, run request}, Update-DR
+       changes nothing
    * - ``BYPASS``
      - 1111 and every other code
      - 1 bit, captures 0
 
 An Update-DR that changes ``MBIST_CTRL`` from 0 to 1 starts one MBIST run,
-and one that writes 0 aborts a run in progress. A run is repeated by writing
-0 and then 1. A TAP reset clears the bit and so also aborts a run. ``done`` and ``fail`` hold the
-result of the last completed run until the next start or a core reset
-(``rst_n``), which clears both and aborts a run in progress. The run holds the core
-datapath in reset with its ports closed, because the test overwrites every
-macro. When the run ends or is aborted, the core leaves reset with an empty
-pool, and the ports open as after ``rst_n``.
+and one that writes 0 aborts a run in progress. A change to 1 while
+``rst_n`` is low starts no run, and one within 2 ``clk`` cycles after
+``rst_n`` rises may start none. A run is repeated by writing 0 and then 1. A
+TAP reset clears the bit and so also aborts a run. ``done`` and ``fail`` hold
+the result of the last completed run until the next start or a core reset
+(``rst_n``), which clears both and aborts a run in progress.
+
+Because the test overwrites every macro, the run holds the core in reset
+with its ports closed, starting at most 6 ``clk`` cycles after the ``tck``
+edge that changes ``MBIST_CTRL`` to 1. When the run ends or is aborted, the
+core leaves reset with an empty pool, and the ports open as after ``rst_n``.
 
 The MBIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
 down r0) over all twelve macros at the core clock, with all-zero and all-one
