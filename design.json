@@ -62,9 +62,9 @@
       "tb/cells/ICGx1_ASAP7_75t_R.sv",
       "model/fqs_model.sv",
       "tb/fqs_tb.sv",
-      "tb/macros/fakeram_256x128.sv",
-      "tb/macros/fakeram_256x64.sv",
-      "tb/macros/fakeregfile_128x64.sv"
+      "tb/memories/fakeram_256x128.sv",
+      "tb/memories/fakeram_256x64.sv",
+      "tb/memories/fakeregfile_128x64.sv"
     ],
     "inc": [],
     "data": [],
