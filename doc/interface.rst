@@ -236,6 +236,8 @@ later cycles as given below. The state that the step works on is:
 * the pick queue PQ of up to three picked headers, in pick order;
 * the headers claimed by grants whose slot has not yet been read;
 * for each pool bank b (0 and 1, 256 slots each), the count F[b] of free slots;
+* for each subqueue s, the bank T[s] of its latest stored arrival (reset s
+  modulo 2);
 * the occupancy, which counts every header in the lists, the pick queue and the
   claimed headers not yet read;
 * the quantum and the pool threshold in use (see Registers).
@@ -257,8 +259,8 @@ before it.
 
    * The write bank w is chosen first. If a claimed header is read at edge
      n+1 (a grant of step n-1), w is the other bank. Otherwise, if the arrival
-     evicts, w is the bank of the victim. Otherwise w is the bank with more free
-     slots, bank 0 on a tie.
+     evicts, w is the bank of the victim. Otherwise w is the bank other than
+     T[A], unless that bank has no free slot, in which case w is T[A].
    * The arrival evicts when the occupancy at the start of the step is at
      least the threshold. The victim subqueue V is the one, among those whose
      list is not empty, with the oldest head time, and among equal head times
@@ -286,8 +288,9 @@ before it.
      appended to PQ, its length is subtracted from D[P], and ``cur`` becomes P.
      If Q[P] becomes empty, D[P] becomes 0. Otherwise H[P] becomes n.
 
-4. Append. An arrival that was not dropped is appended to Q[A]. If Q[A] was
-   empty after part 3, H[A] becomes n. The arrival's header and descriptor
+4. Append. An arrival that was not dropped is appended to Q[A], and T[A]
+   becomes the bank of its slot. If Q[A] was empty after part 3, H[A] becomes
+   n. The arrival's header and descriptor
    are written into its slot at edge n+1.
 
 5. Read. The header claimed in step n-2 is read at edge n, and its slot is free
@@ -318,6 +321,11 @@ Consequences that the design relies on:
   the pick runs in every step in which PQ has room and a list is not empty.
 * With the threshold at least 8, at most three headers in PQ and at most two
   claimed and unread, an arrival that evicts always finds a victim.
+* Where the write bank is free to choose, the headers of one subqueue
+  alternate between the banks, so a run of picks from one subqueue reads
+  both banks in turn. An arrival is dropped only when a read at edge n+1
+  forces its write bank and that bank is full, which can happen below the
+  threshold.
 * Every header leaves the block exactly once: on ``deq_valid``, or on
   telemetry as a victim or a dropped arrival. A core reset or MBIST run
   discards the rest.
