@@ -24,14 +24,18 @@ plusargs in design.json.
        headers behind heads in bank 1. Grants then read bank 1 in every cycle,
        so every arrival goes to bank 0, which fills after 106 cycles. Delaying
        a read to write bank 1 breaks the five-cycle grant-to-header limit.
+       Case A (subqueue 17 with a length of 64 on odd arrivals, subqueues 3 and
+       9 with a length of 1 on even ones, then a grant every cycle) drops 42
+       arrivals with the pool at 300 when banks are chosen by free count.
      - high
      - Reads are never delayed. With a read in the cycle, the arrival goes to
        the other bank. Without one, an evicting arrival takes its victim's
-       bank, which keeps the exact oldest-head rule. When the write bank is
-       full, the arrival itself is dropped and reported with the restricted
-       flag. The workload reports the share of such drops.
-     - ``test=directed`` (bank-full case), ``test=workload``
-       (``restricted_eviction_pct``)
+       bank, which keeps the exact oldest-head rule, and any other arrival
+       takes the bank other than that of its subqueue's latest header, so a
+       subqueue's headers alternate between the banks and a run of picks from
+       one subqueue reads both. Case A then stores every arrival. Where a
+       read forces a full write bank, the arrival is still dropped (F1).
+     - case A in the bench, with no arrival dropped
    * - R2
      - Threshold 512, no grants, 513 arrivals of one flow: the only head is
        advertised and may not be evicted, so arrival 513 has no victim. With
@@ -121,14 +125,26 @@ plusargs in design.json.
        straps added over the link memories take about 76 of 2,050 M7 tracks
        and no M6 track over the cluster (runs/ir_hot_spots.rst)
    * - F1
-     - One flow, bank 1 holds the first 200 headers and bank 0 the next 200.
-       With an arrival and a grant every cycle, bank 0 fills and no victim
-       lies in it. A pause with staging never drains.
+     - A read at edge n+1 forces the write of step n into the other bank, and
+       that bank is full. Case B at threshold 512: in step n the pool holds
+       511 headers, the read at edge n freed the only free slot, in bank 0,
+       and the grant of step n-1 claimed another header of bank 0, read at
+       edge n+1. The arrival of step n is below the threshold, so it may not
+       evict, and bank 1 is full, so it is dropped. In the next step the
+       freed slot is in bank 0 again whenever the next read is from bank 0.
+       With an arrival and a grant every cycle both banks are busy at every
+       edge, so a staging buffer never drains, and a read can be delayed by
+       one cycle at most before the five-cycle limit is missed. With a grant in two cycles of three, a bank-level
+       model of these rules (scripts/bank_staging.py) still drops 129 of
+       20,000 arrivals with 8 staged headers and none with 32, which is
+       18,000 flops outside the two banks.
      - high
-     - There is no pause or staging. An arrival that finds its write bank
-       full is dropped and reported on telemetry, so both ports keep running
-       every cycle.
-     - ``test=directed`` (bank-full case)
+     - No rule within two single-port banks with one read and one write at
+       every edge serves this case. The arrival is dropped and reported on
+       telemetry with bit 30 set, so both ports keep running every cycle. The
+       requirements allow no such loss, so the case stands open.
+     - case B in the bench and the eviction figure's windows with grants at
+       threshold 512 (figures in the README)
    * - F2
      - One flow holds 400 headers, the threshold drops from 512 to 64, and an
        arrival and a grant come every cycle. Each step must remove two headers

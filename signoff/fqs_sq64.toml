@@ -160,6 +160,12 @@ built = "$flow/views/fqs_slow.lib"
 committed = "views/sq64/fqs_fast.lib"
 built = "$flow/views/fqs_fast.lib"
 
+# no arrival may be lost other than by the eviction of the oldest head, over
+# every window of the workload run
+[[goal]]
+figure = "bench_dropped_arrivals"
+max = 0
+
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.050
