@@ -446,7 +446,9 @@ A read of a register marked "core" takes a snapshot of the core's counter
 through a handshake, with ``apb_pready`` low for at most 12 ``pclk`` cycles.
 The value is taken from a core cycle after the access phase begins and
 before ``apb_pready`` rises. While the core is in reset or MBIST runs, such a
-read completes at once with ``apb_pslverr`` and reads 0.
+read completes at once with ``apb_pslverr`` and reads 0. A core reset within
+the access never makes the core answer the same request twice, so the read
+returns the one count taken, and a configuration write is taken once.
 
 Every access completes without wait states, except a configuration write and
 a read of a core register while the core is running, and an access just
@@ -559,7 +561,10 @@ belong to the chip.
      - 1111 and every other code
      - 1 bit, captures 0
 
-An Update-DR that changes ``MBIST_CTRL`` from 0 to 1 starts one MBIST run,
+``MBIST_CTRL`` and the instruction register take a new value on the falling
+edge of ``tck`` in Update-DR and Update-IR, and their reset values on the
+falling edge in Test-Logic-Reset, as IEEE 1149.1 has it, so ``tck`` may stop
+low after that edge. An Update-DR that changes ``MBIST_CTRL`` from 0 to 1 starts one MBIST run,
 and one that writes 0 aborts a run in progress. A change to 1 while
 ``rst_n`` is low starts no run, and one within 2 ``clk`` cycles after
 ``rst_n`` rises may start none. A run is repeated by writing 0 and then 1. A

@@ -35,8 +35,8 @@ Each unit is one module in its own file under rtl/.
    * - ``fqs_evict``
      - head age matrix, oldest-head search, telemetry report
    * - ``fqs_free_map``
-     - 512-bit free map, free count per bank, lowest free slot per bank,
-       write bank choice
+     - 512-bit free map, lowest free slot per bank, bank of each
+       subqueue's latest arrival, write bank choice
    * - ``fqs_link_mem``
      - two link-memory copies, lane masks, read-after-write bypass
    * - ``fqs_pool``
