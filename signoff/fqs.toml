@@ -12,11 +12,11 @@ synth = "$flow/synth.v"
 def = "$flow/final.def"
 gds = "$flow/final.gds"
 
-# The 256x128 memory's Liberty gives 2.39 to 2.42 mW in the virus run, against the estimate
-# of 3.5 mW at every-cycle access, so 1.11 mW is added to each. The 256x64 (2.38 mW) and the
+# The 256x128 memory's Liberty gives 2.43 to 2.63 mW in the virus run, against the estimate
+# of 3.5 mW at every-cycle access, so 1.07 mW is added to each. The 256x64 (2.38 mW) and the
 # register file (4.59 mW) already exceed their estimate of 2.0 mW, and keep their Liberty figure.
 [power]
-macro_mw.fakeram_256x128 = 1.11
+macro_mw.fakeram_256x128 = 1.07
 
 [[mode]]
 name = "func"
