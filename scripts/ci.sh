@@ -55,6 +55,7 @@ step "IR map fails on a missing or empty rail" tests/cases/ir_map_empty_rail/run
 step "IR map fails on a rail over its limit" tests/cases/ir_rail_over_limit/run.sh
 step "memory-test fault run fails on one memory's lost fail flag" tests/cases/mbist_single_fault/run.sh
 step "bench fails without STATUS bit 2" tests/cases/status_evicting_missing/run.sh
+step "bench fails with each repair of release 2.1's RTL taken back" tests/cases/repairs_reverted/run.sh
 step "abstract check fails on a moved pin and a changed obstruction" tests/cases/abstract_pin_moved/run.sh
 step "spare cell check fails with a group removed" tests/cases/spare_distance/run.sh
 step "cell count check fails on too many hold or standard cells" tests/cases/cell_counts_over/run.sh
