@@ -108,7 +108,8 @@ ir: place power-sources
 		--env $(STAGE_ENV) -- env IR_LIBS="$(IR_LIBS)" IR_VOLTS=$(IR_VOLTS) $(PNR) flow/ir_estimate.tcl
 	@grep -E 'ir estimate|Net  |Percentage drop' $(FLOW_DIR)/ir.log
 
-# the placed layout with its spare cells, which doc/layout.png is a copy of
+# the placed layout with its spare cells, which doc/layout_2.2.png is a copy of
+# (doc/layout.png is release 2.0's, drawn at tag v2.0)
 picture: spares
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/spares.def PICTURE_PNG=$(FLOW_DIR)/spares.png \
 		openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1

@@ -12,7 +12,9 @@ metal-only ECO on release 2.0's routed layout, from the spare cells that
 release 2.0 holds for such a change. Release 2.0's RTL, bench, model, flow,
 constraints and database stay as released, so ``make`` still rebuilds
 release 2.0 exactly, and the change lives in patches, a layout stage and a
-sign-off configuration of its own.
+sign-off configuration of its own. Those targets run at commit 0a411b2. Later trees
+hold the gating in rtl/ and build the block from it, as in the release 2.2
+candidate, and keep the ECO's patches and scripts outside the build.
 
 Release 1.2's ECO, which added ``STATUS`` bit 2 to release 1.1, is described
 in doc/release_1.2.rst and stands in the tag ``v1.2``.

@@ -438,13 +438,12 @@ Derivative fqs_sq64
 
 ``fqs_sq64`` is the same block at the requirements' own count of 64
 subqueues, in an outline of its own, at the same clock, throughput, modes,
-pins and targets. Its RTL is release 2.0's with release 2.1's change (memory
-enables held off while ``scan_en`` is asserted, now synthesized rather than
-made from spare cells) and the derivative's patch in sq64/, which sets
-``NUM_SUBQUEUES`` to 64. The bench and the model take the count from the
-package. ``make sq64-tree`` copies the design and bench to build/sq64/tree
-and applies eco/rtl.patch, eco/bench.patch, sq64/rtl.patch and
-sq64/bench.patch in that order, and every derivative target runs the release
+pins and targets. Its RTL is the block's RTL in rtl/ (which holds release
+2.1's memory gating, synthesized rather than made from spare cells) with
+the derivative's patch in sq64/, which sets ``NUM_SUBQUEUES`` to 64. The
+bench and the model take the count from the package. ``make sq64-tree``
+copies the design and bench to build/sq64/tree and applies sq64/rtl.patch
+and sq64/bench.patch in that order, and every derivative target runs the release
 flow in build/sq64/flow with the derivative's settings. The top module stays
 ``fqs``, with the same ports.
 
@@ -600,10 +599,10 @@ Speed grade fqs_900
 ns in func, capture and mbist and at 10 ns in shift, ``pclk`` at 10 ns and
 ``tck`` at 20 ns. It keeps release 2.0's outline, pins and abstract, and the
 chip can take either grade in the same place. The top module stays ``fqs``
-with the same ports. Its RTL is release 2.0's with eco/rtl.patch, which
-gates the memory enables in the synthesized netlist rather than with spare
-cells. ``make 900-tree`` copies the design and bench to build/900/tree and
-applies eco/rtl.patch, eco/bench.patch and 900/bench.patch in that order,
+with the same ports. Its RTL is the block's RTL in rtl/, which gates the
+memory enables in the synthesized netlist rather than with spare cells.
+``make 900-tree`` copies the design and bench to build/900/tree and applies
+900/bench.patch,
 and ``make 900-TARGET`` runs the release flow in build/900/flow with the
 settings of the speed grade. Each mode's SDC comes from constraints/900,
 where the release files have ``clk_period`` set to 1111 (the shift file is
