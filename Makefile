@@ -191,8 +191,10 @@ detail-route: global-route
 export ECO_SETUP_MARGIN := 5
 # Each corner is timed as sign-off times it. The hold margin is what the chip's
 # flat timing may take from hold inside the block, and what the flow's
-# extraction may read above sign-off's (doc/plan.rst).
-export ECO_HOLD_MARGIN := 7
+# extraction may read above sign-off's (doc/plan.rst). With gate inputs timed
+# alone the flow read hold at FF on the enqueue port paths 2.9 ps above
+# sign-off (+7.1 against +4.2 ps, runs/repair_2.2.rst), so 3 ps are added.
+export ECO_HOLD_MARGIN := 10
 export ECO_SLEW_MARGIN := 5
 # 1 times inputs on one net one at a time, as sign-off does (runs/setup_gap.rst)
 export ECO_INPUTS_ALONE := 1
