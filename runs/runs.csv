@@ -54,3 +54,11 @@ record-sq64-4,views,sign-off extraction,63.3,0.0,5.1,,0,,,sq64_leakage.rst
 record-900-2,views,sign-off extraction,,,,,,,,900_closure.rst
 record-900-3,views,sign-off extraction,,,,,,,,900_closure.rst
 record-900-4,views,sign-off extraction,71.5,0.0,5.4,,0,,,900_closure.rst
+trial-2.2,views,sign-off extraction,73.1,0.0,5.0,0,0,0,18617,repair_2.2.rst
+irA,views,flow estimate at SS,57.3,0.0,7.1,,0,,,repair_2.2.rst
+irB,views,flow estimate at SS,37.9,0.0,,,0,,,repair_2.2.rst
+rel22,views,sign-off extraction,68.9,0.0,4.2,0,0,0,18635,repair_2.2.rst
+rel22b,views,flow estimate at SS,50.5,0.0,10.1,,0,,,repair_2.2.rst
+rel22c,views,sign-off extraction,67.8,0.0,7.0,0,0,0,18647,repair_2.2.rst
+fn3,synth,none,,,,,,,,repair_2.2.rst
+fn4,views,none,,,,,,,,repair_2.2.rst

@@ -1,0 +1,191 @@
+Repairs of release 2.1's RTL
+============================
+
+Three faults of release 2.1's RTL were repaired together in rtl/, which
+from then on holds release 2.1's memory gating as well, and the block was
+laid out again from that RTL in release 2.0's outline, with its pins and
+abstract. The layout is the release 2.2 candidate.
+
+Dropped arrivals
+----------------
+
+The write bank of an arrival was chosen by free count alone when no read
+forced it. In case A (arrivals 1, 3, 5, ... to subqueue 17 with a length of
+64, the others to subqueues 3 and 9 with a length of 1, then from arrival
+301 a grant every cycle) the one-byte headers filled bank 1 and the others
+bank 0. Each visit to subqueue 3 or 9 then read bank 1 for up to 64 cycles,
+every arrival went to bank 0, and 42 arrivals were dropped with the pool at
+300 of 512. Where the choice is free, an arrival now goes to the bank other
+than that of its subqueue's latest stored header, so a run of picks from one
+subqueue reads both banks in turn, and the first headers of neighbouring
+subqueues start in different banks. The free-count registers went.
+
+The drop itself stays where a read at the same edge forces the write into a
+full bank (Design review, F1). At threshold 512 the pool keeps at
+most one free slot, in the bank that the last read freed, so every second
+read from the same bank drops the next arrival. No rule inside the two
+single-port banks serves that case; scripts/bank_staging.py, a bank-level
+model of the step rules, needs a staging buffer of 32 headers for case B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench figure (run of the workload or directed test)
+     - RTL of aa07d2c
+     - repaired RTL
+   * - case A, dropped arrivals
+     - 42
+     - 0
+   * - case B (threshold 512, grants in two cycles of three), victims and drops
+     - 781 and 5,888
+     - 917 and 5,753
+   * - dropped share of evictions, default threshold, grants in two cycles of three
+     - 5.10%
+     - 0
+   * - eviction figure, lowest window
+     - 50.90%
+     - 50.52%
+   * - dropped arrivals in the workload run
+     - not counted
+     - 6,195, all but 45 at threshold 512
+
+The alternating banks also raised the 256x128 memories' Liberty power in the
+virus window from 2.39 to 2.42 mW to 2.43 to 2.63 mW each (run irA).
+
+Test access port
+----------------
+
+``MBIST_CTRL`` took an Update-DR, and was cleared by Test-Logic-Reset, only
+at the rising edge of ``tck`` that leaves the state. With ``tck`` stopped
+low after the falling edge in Update-DR (case C) no run started, and a reset
+by ``tms`` (case D) left the bit set and the run going for about 2,100 more
+cycles. The bit and the instruction register now change on the falling edge
+of ``tck`` in Update-DR, Update-IR and Test-Logic-Reset. Synthesis maps the
+five registers to rising-edge flops with a reset, on an inverted ``tck``, as
+it already did for ``tdo``.
+
+The bench's MBIST run checks a start, an abort by an Update-DR of 0, a reset
+through Test-Logic-Reset and the five-``tck`` reset from Shift-DR, each with
+``tck`` stopped low. On the RTL of aa07d2c the start read ``STATUS`` bits
+1:0 as 01 50 cycles on, and each abort read 10 after 149 cycles. All pass on
+the repaired RTL.
+
+Counter snapshot
+----------------
+
+A short core reset cleared the snapshot acknowledge while the request stayed
+up, so the core answered the same request again and reloaded ``snap_data``
+with the cleared count, up to a ``clk`` period before the ``pclk`` side
+copied it (case E). The acknowledge of the snapshot and of the configuration
+handshake now falls only with its request, and rises only outside reset, so
+the core answers each request once and ``snap_data`` holds from the
+acknowledge until the next request. An assertion in rtl/fqs_apb.sv checks
+that it holds while the ``pclk`` side may take it. Over 150 placements of a
+``rst_n`` pulse (offsets 0.2 to 9.8 ns, widths 2.5 to 30 ns) in a scratch
+bench, 73 reads returned neither the count nor an error before the repair
+and none after; the bench's resets run makes 24 such pulses, and with the
+assertion copied into the RTL of aa07d2c it fires four times. The
+configuration handshake answered one request twice under the same pulse
+and now answers it once.
+
+Layout
+------
+
+The block was laid out from rtl/ with the flow's settings of the speed
+grade in the same outline: gate inputs timed alone in the last stage and
+the chains ordered by clock net. Each layout takes about six minutes, and a
+whole sign-off run 65 to 82 minutes, most of it in the timing audit of the
+four modes side by side.
+
+Run trial-2.2 laid out release 2.1's RTL (before the repairs) so. Its whole
+sign-off run passed every check but the rebuilt views, the record and one
+goal: VSS drop 0.904% against the goal of 0.90%, at the top of the first
+pin channel among setup buffers (6.33 mV at x 41.3, y 124.2 um). Runs irA
+and irB then laid out the repaired RTL with these settings and with
+release 2.0's (inputs switching together, chains by place), and ran power
+and IR alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Settings
+     - Flow setup at SS
+     - VDD drop
+     - VSS drop
+     - Power (old adder)
+   * - irA
+     - inputs alone, chains by clock net
+     - +57.3 ps
+     - 0.68%
+     - 0.785%
+     - 63.8 mW
+   * - irB
+     - release 2.0's
+     - +37.9 ps
+     - 0.68%
+     - 0.939%
+     - 64.0 mW
+
+The drop moves with the placement of repair buffers in that channel, and
+irA's settings stayed. Power rose by 0.9 mW over release 2.1's, all of it
+in the 256x128 memories, whose pins toggle more with alternating banks; the
+memory adder was derived again as 3.5 mW less the lowest Liberty figure,
+1.07 mW.
+
+Run rel22 (``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit e91fc4b beside the lock, empty build folder and HOME, 82 minutes)
+rebuilt irA's final layout byte for byte (87ef4b3b...) and passed 28
+checks. Two failed. The RTL reading refused the first form of the snapshot
+assertion, which named a register inside the synchronizer across a kept
+module boundary; the assertion now samples on ``pclk`` in the APB unit
+itself. The goals missed hold at FF, +4.2 ps on ``enq_hdr[105]`` into its
+input register against +5 ps, where the flow had read +7.1 ps, so the last
+stage's hold margin went from 7 to 10 ps. The eviction and drop goals
+failed as listed open. Setup read +68.9 ps, power 63.5 mW, VSS 0.78%,
+coverage 99.1% of lines and 99.5% of branches, mutants 30 of 30 and 19 of
+20 control (control mutant 102 undecided, as on fqs_900), and the own
+checks passed 9 of 9.
+
+Run rel22b built the layout again in a fresh clone of commit 7f21800 with
+the hold margin at 10 ps (final DEF 343faa83..., flow: hold +10.1 ps at FF,
+setup +50.5 ps at SS), and its views were committed. Run rel22c, ``make
+signoff SIGNOFF_FLAGS=--record`` in a clone of commit 0a9986b on the same
+build folder (every stage up to date, 89 minutes), gave::
+
+   SIGNOFF OPEN fqs (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rel22 (hold margin 7 ps)
+     - rel22c (10 ps)
+   * - setup at SS
+     - +68.9 ps
+     - +67.8 ps
+   * - hold at FF
+     - +4.2 ps
+     - +7.0 ps
+   * - hold cells
+     - 170
+     - 369
+   * - power at the virus
+     - 63.5 mW
+     - 63.5 mW
+   * - IR drop, VDD and VSS
+     - 0.68%, 0.78%
+     - 0.68%, 0.78%
+
+The open goals are the eviction figure (50.52%) and the dropped arrivals
+(6,195), as listed. Two own checks failed: ``check-cells`` on 369 hold
+cells against the plan's 300, and ``xcheck``, where the snapshot assertion,
+written as a bare implication, fired on unknown values before reset. The
+assertion now sits under its condition (commit 90fd878). With it synthesis
+gives the same netlist byte for byte (31f4ab29...), the four-state check
+passes on 3 seeds, and partial runs passed ``design``, ``bench``,
+``coverage`` and ``mutants`` (fn3, whose ``rtl`` check found no layout in
+its clone) and ``lock``, ``rtl`` and ``equiv`` on
+the candidate's layout (fn4). A hold margin of 8 to 9 ps, which might keep
+the hold cells under 300 and hold above +5 ps, was not tried, and no whole
+sign-off run was made after commit 90fd878.

@@ -25,6 +25,18 @@ holds release 1.2's late change (`STATUS` bit 2, `EVICTING`), in release
 synchronizers' on the scan chains, 35 groups of spare cells, and hold at the
 ports timed as the sign-off does (doc/plan.rst, runs/respin_2.0.rst).
 
+Release 2.1's RTL has three faults, which the release 2.2 candidate
+repairs: an arrival could be dropped with room in the pool because the
+write bank was chosen by free count, `MBIST_CTRL` took an Update-DR or a
+TAP reset only at the next rising edge of `tck`, and a short core reset
+inside a counter read could rewrite the snapshot while the APB side took
+it. The candidate is the block implemented again from that RTL, which also
+holds release 2.1's memory gating, in release 2.0's outline with its pins
+and abstract (runs/repair_2.2.rst). It is **not signed off**: arrivals are
+still dropped where a read at the same edge forces the write into a full
+bank, which no rule inside the two single-port banks avoids (Design review,
+F1), and the goals on evictions and dropped arrivals stand open (Status).
+
 The derivative `fqs_sq64` is the same block with the requirements' own
 count of 64 subqueues, in an outline of its own (167.7 by 250.6 um), with
 release 2.1's memory gating in its RTL and identification values of its
@@ -32,13 +44,16 @@ own (doc/plan.rst, Derivative fqs_sq64; doc/integration.rst). It is not
 signed off, and release 3.0 has not been made: every check that its
 sign-off finished on the current layout passed, the mutant goals stay open
 because the sign-off's own proof does not finish on some harmless mutants
-at this size, and the release run is still to be made (Status).
+at this size, and the release run is still to be made (Status). Its
+layout predates the repairs of the release 2.2 candidate, which its RTL in
+the tree now holds, and is redone with its own release.
 
 The speed grade `fqs_900` is release 2.1's block at 900 MHz (1.111 ns) in
 release 2.0's outline, with its pins and abstract, so that either grade
 takes the same place in the chip (doc/plan.rst, Speed grade fqs_900). It
 is not signed off yet, and release 4.0 has not been made: its sign-off has
-not been run to its end on the current layout (Status).
+not been run to its end on the current layout (Status). Its layout, too,
+predates the repairs, which its RTL in the tree holds.
 
 ![placed layout](doc/layout.png)
 
@@ -51,7 +66,88 @@ east edge, and the rest on the south edge.
 
 ## Status
 
-The block is **signed off** and released as 2.1 (tag `v2.1`, release note
+### Release 2.2 candidate
+
+The release 2.2 candidate is **not signed off**, and no release was made.
+`make signoff SIGNOFF_FLAGS=--record`, run end to end in a clone of
+commit 0a9986b beside the lock with an empty HOME (run rel22c,
+runs/repair_2.2.rst; the layout had been built by the same command in a
+fresh clone of commit 7f21800, which differs only in the views, and every
+stage was up to date), and gave `SIGNOFF OPEN fqs (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record`. Every check passed but `goals`, where
+the eviction figure and the dropped arrivals miss their goals of 100% and
+0, both listed in signoff/pending with their cause. The lock was compared.
+Seven of the nine own checks passed. `check-cells` failed on 369 hold
+cells against the plan's 300, since the hold margin was raised from 7 to
+10 ps to meet the hold goal (at 7 ps, run rel22: 170 cells and +4.2 ps).
+`xcheck` failed on the snapshot assertion, which fired on unknown values
+before reset. Commit 90fd878 puts the assertion under its condition,
+and with it the four-state check passes on 3 seeds, synthesis gives the same
+netlist byte for byte, and partial sign-off runs passed `design`, `bench`,
+`coverage` and `mutants` (run fn3, whose `rtl` check found no layout in its
+clone) and `lock`, `rtl` and `equiv` on the candidate's layout (run fn4). The figures below
+are those of run rel22c and of its own checks unless a row says otherwise;
+"bench" is the project's bench on the repaired RTL.
+
+![placed layout of the release 2.2 candidate](doc/layout_2.2.png)
+
+The picture, drawn by `make picture` from the candidate's placed layout
+with its spare cells, shows release 2.0's floorplan, which the candidate
+keeps.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sustained enqueue and dequeue rates | 100% each | 100%, 100% | bench, virus window |
+| Evictions per arrival at the threshold, lowest of six windows | 100% | **50.52%**, at threshold 512 with grants in two cycles of three (917 victims of 1,815 arrivals at the threshold); 100% in every window at 448 and without grants; open | bench |
+| Dropped arrivals | none | **6,195** in the workload run, all but 45 at threshold 512; none in the window at 448 with grants in two cycles of three (release 2.1: 5.1% of evictions); 43, 80 and 227 in the phases with a grant in every cycle of random seeds 3 and 4 and of the scan hold run; open | bench |
+| Case A (arrivals split by length, then a grant every cycle) | no arrival dropped | none (release 2.1: 42) | bench, directed run |
+| MBIST start and abort with `tck` stopped low after the falling edge (cases C and D) | as specified | pass (release 2.1: no start, no abort) | bench, MBIST run |
+| Counter read across a short `rst_n` pulse (case E) | one count, or 0 with an error | 24 pulse placements, snapshot assertion held | bench, resets run |
+| Grant to header | at most 5 cycles | 4 cycles, checked on every header | every bench run |
+| No memory enabled while `scan_en` is 1 | every enable pin at 0 | 14 pins at 0 on all 447 `clk` edges of the flush; at 0 through 100 cycles in traffic and 100 in the memory test | own (scan flush), bench (`test=scan_hold,seed=5`) |
+| Setup, every mode, SS | slack >= 0; goal +50 ps | +67.8 ps (func, capture and mbist), shift +3170.5 ps | sign-off |
+| Hold, every mode, SS and FF | slack >= 0; goal +5.0 ps | +7.0 ps at FF, +31.0 ps at SS | sign-off |
+| Cells inserted for hold | at most 300 | **369**, over the limit (missed; at a margin of 7 ps, 170) | own (check_cells) |
+| Standard cells other than spare cells and taps | at most 41,577 | 38,668 (37,690 function, 609 delay-cell port buffers, 369 hold) | own (check_cells) |
+| Spare cells | 0.5 to 1%, every cell within 30 um of a group | 455 in 35 groups, largest distance 28.11 um | own (check_spares) |
+| Static IR drop at virus power | 2.4% per rail; goal 0.90% | VDD 0.68% (4.73 mV), VSS 0.78% (5.49 mV) | sign-off |
+| Power at the virus | goal 63.7 mW | 63.5 mW, 42.7 mW of it in the memories (release 2.1: 62.8 mW) | sign-off |
+| Clock tree | recorded | `clk` insertion 218.1 ps at SS, skew 28.1 ps | sign-off |
+| SLVT share | at most 25% of cells | 3.7% | own |
+| Scan chains | at most 32, none over 400 flops | 32, longest 191 | own |
+| Scan capture | no unknown captured after the memory test, no preset | none in 2,048 loads | own |
+| No unknown control output after reset | none | none (3 seeds, four-state); the check failed in rel22c on the snapshot assertion, and passes from commit 90fd878 | own |
+| Outline and abstract | release 2.0's | die 153.468 by 229.230 um (35,179 um2), LEF byte for byte release 2.0's | own (check_abstract), sign-off |
+| Instances | about 50,000 | 46,479 without fill (38,668 cells, 455 spare cells, 7,344 taps, 12 macros); 32,998 cells and 6,054 registers after synthesis | final layout, synthesis |
+| Router and DRC violations | none | 0 router, 0 DRC | sign-off |
+| Coverage | goal 99.0% lines, 99.4% branches | 99.1% lines, 99.5% branches | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control (control mutant 102 undecided, as on fqs_900) | sign-off |
+
+Known weaknesses of the candidate: the hold cells exceed the plan's 300, and a hold margin between 8 and
+9 ps, which might meet both the count and the goal since the flow reads hold
+about 3 ps above sign-off here, was not tried. An arrival is still dropped
+where a read
+at the same edge forces its write into a full bank (Design review, F1).
+That happens mostly at threshold 512, where the pool has at most one free
+slot and it lies in the bank last read, and rarely below the threshold in
+long phases with a grant in every cycle; the requirements allow no such
+loss, and no rule inside two single-port banks serves it, so the eviction
+and drop goals stand open. The snapshot and configuration acknowledges have
+no reset of their own and clear only when `presetn` clears their requests,
+with `clk` running. Case E cannot show a mixed snapshot in zero-delay
+simulation, so the RTL's assertion stands in for it. The instruction
+register's update on the falling edge of `tck` shows at the ports only at
+a later edge, so no test checks it with `tck` stopped. The windows with
+licensed grants give 300 samples each, and the bank-full directed case no
+longer checks its set-up, which the alternating rule cannot build. No test
+checks the read windows of `STATUS` bits 0 and 1 or the reset bounds of
+`presetn` in the specification. The memories have typical views only, so
+paths through them, their power and their share of the IR drop are
+estimates. The 256x128 memories' power adder is derived from the virus
+run's Liberty figures, which the alternating banks raised.
+
+### Release 2.1
+
+Release 2.1 is **signed off** and delivered (tag `v2.1`, release note
 doc/release_2.1.rst). `make signoff SIGNOFF_FLAGS=--release`, run end to
 end in a fresh clone of commit b4ebb46 with an empty build folder (run
 release-2.1, runs/eco_2.1.rst), rebuilt release 2.0's layout and the ECO on
@@ -109,7 +205,7 @@ netlist.
 | Coverage | 90% lines and branches | 99.1% lines, 99.5% branches | sign-off |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 control; the draw held two gate lines, both caught | sign-off |
 
-Nothing of fqs is open in signoff/pending.
+Nothing of release 2.1 was open in signoff/pending when it was released.
 
 Known weaknesses and estimates: the bench misses one fault of the head-slot
 logic. Where a pick's resolve and an arrival land on the same list in one
@@ -148,14 +244,16 @@ Synthesis of release 2.0's RTL gives 32,488 cells (6,040 registers) and
 17,265 um2 with the macros. Release 2.1's RTL is synthesized only for the
 equivalence check of the ECO netlist, which holds release 2.0's cells and
 13 spare cells; sign-off counts 33,133 cells in that synthesis and 32,476 in
-release 2.0's. Later RTL
-changes need a reason from a report, a review or a failing test. The
-specification was changed during the work, each time with its reason in
-doc/design_review.rst: the memory test starts on a 0-to-1 change of its
+release 2.0's. The RTL of the release 2.2 candidate is rtl/ as of commit
+f17a60c: release 2.1's RTL with the gating folded in and the three repairs.
+Later RTL changes need a reason from a report, a review or a failing test.
+The specification was changed during the work, each time with its reason in
+the design review: the memory test starts on a 0-to-1 change of its
 control bit and a core reset clears its result, the first APB access after
 `presetn` may wait up to two cycles, picked headers are never evicted, a
-full write bank drops the arrival, and no memory is enabled while `scan_en`
-is 1.
+full write bank drops the arrival, no memory is enabled while `scan_en`
+is 1, a subqueue's headers alternate between the banks where the choice is
+free, and the TAP's updates take the falling edge of `tck`.
 
 ### fqs_sq64
 
@@ -320,16 +418,16 @@ The three products side by side:
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, top `fqs` |
 | model/ | reference model of the specification |
-| tb/ | self-checking testbench, four-state and scan benches, macro and clock-gate models |
+| tb/ | self-checking testbench, four-state and scan benches, macro and clock-gate models, and in tb/memories the memory models that report their enables to the bench |
 | constraints/ | one SDC per mode (func, shift, capture, mbist) over a shared file, and in constraints/900 those of the speed grade at 1.111 ns |
 | flow/ | one layout script per stage |
-| views/ | the LEF and the slow and fast Liberty of release 2.0's layout (`make views`), in views/2.1 those of release 2.1 (`make eco-views`), in views/sq64 those of fqs_sq64 (`make sq64-views`), in views/900 those of fqs_900 (`make 900-views`), and in views/eco those of release 1.2 |
-| eco/ | release 2.1's RTL and bench patches, and the checksum of release 2.0's final layout that its ECO starts from |
-| sq64/ | the derivative's RTL and bench patches, applied after eco/'s |
-| 900/ | the speed grade's bench patch, applied after eco/'s |
+| views/ | the LEF and the slow and fast Liberty of the release 2.2 candidate (`make views`), in views/2.1 those of release 2.1 (`make eco-views` at commit 0a411b2), in views/sq64 those of fqs_sq64 (`make sq64-views`), in views/900 those of fqs_900 (`make 900-views`), and in views/eco those of release 1.2 |
+| eco/ | release 2.1's RTL and bench patches on release 2.0, and the checksum of release 2.0's final layout that its ECO started from; with flow/eco_gate.tcl they run at commit 0a411b2 and are outside the build |
+| sq64/ | the derivative's RTL and bench patches |
+| 900/ | the speed grade's bench patch |
 | tools/ | everything that names a particular tool: see tools/README.rst |
-| scripts/ | stage runner, floorplan, abstract, SLVT, cell count, spare cell, scan and IR-map checks, IR figures by place, bump feed points, CI steps |
-| signoff/ | sign-off configurations of release 2.0 (fqs.toml), release 2.1 (fqs_eco.toml), fqs_sq64 (fqs_sq64.toml) and fqs_900 (fqs_900.toml), the specification's limits, bump feed points, open items |
+| scripts/ | stage runner, floorplan, abstract, SLVT, cell count, spare cell, scan and IR-map checks, IR figures by place, bump feed points, a bank-level model of the write-bank rule with a staging buffer, CI steps |
+| signoff/ | sign-off configurations of the block (fqs.toml), of release 2.1's ECO (fqs_eco.toml, run at commit 0a411b2), fqs_sq64 (fqs_sq64.toml) and fqs_900 (fqs_900.toml), the specification's limits, bump feed points, open items |
 | doc/ | specification, plan, design review, integration notes, IR maps, release notes |
 | runs/ | table and records of the runs that decided something |
 | tests/cases/ | test inputs written by the project, each seen failing a check |
@@ -351,11 +449,10 @@ build/ should be a link to a folder outside the checkout (for example under
 
 | Command | What it does |
 |---|---|
-| `make views` | synthesis to GDS, LEF, Liberty (slow and fast), netlist, SPEF of each corner and SDC of each mode under build/flow/views |
-| `make eco-views` | release 2.1: the views above, then the ECO stage on release 2.0's final layout and the same views of the ECO layout under build/eco/views |
+| `make views` | the block from rtl/ (the release 2.2 candidate): synthesis to GDS, LEF, Liberty (slow and fast), netlist, SPEF of each corner and SDC of each mode under build/flow/views |
 | `make sq64-views` | the derivative fqs_sq64: its patched copy in build/sq64/tree, then the same flow and views under build/sq64/flow/views; `make sq64-TARGET` runs any target on the derivative |
 | `make 900-views` | the speed grade fqs_900: its patched copy in build/900/tree, then the same flow and views at 1.111 ns under build/900/flow/views; `make 900-TARGET` runs any target on the speed grade |
-| `make signoff` | the four layouts and the patched copy's synthesis, the sign-off runs of signoff/fqs.toml (release 2.0), signoff/fqs_eco.toml (release 2.1) and signoff/fqs_900.toml (fqs_900) one after the other, with signoff/fqs_sq64.toml (fqs_sq64) beside them (`SIGNOFF_JOBS` and `SQ64_SIGNOFF_JOBS` cores, 6 and 8), then the project's own checks on each layout; `SIGNOFF_FLAGS=--record` records the runs' figures, and `SIGNOFF_FLAGS=--release`, in a later run, applies the release bars against them, except to fqs_sq64 and fqs_900 while their mutant rows are open |
+| `make signoff` | the block's layout, the sign-off run of signoff/fqs.toml with `SIGNOFF_JOBS` jobs (8), then the project's own checks on the layout; `SIGNOFF_FLAGS=--record` records the run's figures, and `SIGNOFF_FLAGS=--release`, in a later run, applies the release bars against them. `make sq64-signoff` and `make 900-signoff` do the same for the derivative and the speed grade |
 | `make ci` | the landing checks below |
 
 Every release is rebuilt from its commit, since a clone does not carry the
@@ -369,11 +466,14 @@ tags: check out the commit in a clean checkout, then run `make signoff`.
 | 2.0 | b89c7d0 | `v2.0` | release 2.0 |
 | 2.1 | b4ebb46 | `v2.1` | release 2.0 and its ECO, release 2.1 |
 | 3.0 candidate | 7f891cc | none | release 2.0 and its ECO, release 2.1, fqs_sq64 (not signed off) |
-| 3.0 and 4.0, not made | main | none | release 2.0 and its ECO, release 2.1, fqs_sq64 and fqs_900 (neither signed off while its mutant row is open) |
+| 3.0 and 4.0, not made | 0a411b2 | none | release 2.0 and its ECO, release 2.1, fqs_sq64 and fqs_900 (neither signed off while its mutant row is open) |
+| 2.2 candidate | main | none | the block from the repaired RTL (not signed off while its eviction and drop goals are open) |
 
-The chip takes release 2.1's views from views/2.1; views/ keeps release
-2.0's, against which the abstract check compares release 2.1's LEF, and
-views/eco keeps release 1.2's.
+The chip takes release 2.1's views from views/2.1; views/ holds the
+release 2.2 candidate's, and views/eco keeps release 1.2's, against which
+the abstract check compares each new LEF. Release 2.1's ECO targets (`make
+eco-views`), eco/ and flow/eco_gate.tcl run at commit 0a411b2, and the later
+tree builds the block from rtl/, which holds the gating.
 
 Run release-3.0 was `make signoff SIGNOFF_FLAGS=--release` in a fresh clone
 of commit 7f891cc beside the lock, with an empty build folder and HOME (143
@@ -397,9 +497,8 @@ hold equalled the rebuilt one byte for byte. The sign-off's timing audit
 (behind `sdc`, `constrained`, `exceptions` and `clocks`) then took hours a
 mode on these layouts: about 2 hours 45 minutes without ending in each of
 fqs_sq64's four modes, and 61 minutes for the one mode of fqs_900 that ran
-alone (runs/sq64_leakage.rst, runs/900_closure.rst). `make signoff`
-therefore runs fqs_sq64's sign-off beside the other three; its whole run
-was not made on this commit.
+alone (runs/sq64_leakage.rst, runs/900_closure.rst). At commit 0a411b2
+`make signoff` therefore ran fqs_sq64's sign-off beside the other three.
 
 Each stage reruns only when the content of its inputs changes. The flow
 runs at a fixed thread count (`THREADS`, 8 by default), at which a run
@@ -424,15 +523,18 @@ passed and failed steps:
    each must fail: the floorplan, abstract, SLVT, cell count, spare cell,
    scan chain, capture and IR-map checks, the four-state check without a
    reset, the memory-test fault run on a copy whose link memory has lost its
-   fail flag, and the bench on a copy with release 1.1's APB unit, where the
+   fail flag, the bench on a copy with release 1.1's APB unit, where the
    seven runs that read `STATUS` while the pool is at its threshold must
-   fail on bit 2 and the other five pass;
-7. release 2.1's patched copy (`make eco-tree`) and
-   `signoff run signoff/fqs_eco.toml --only lock,design,bench` on it;
-8. the spare cell check on a layout with a used cell that the ECO's list
-   leaves out, and the run `test=scan_hold,seed=5` on copies whose 256x128
-   wrapper has lost its `scan_en` gate or has it ahead of the memory test's
-   multiplexer, where it must fail;
+   fail on bit 2 and the other five pass, and the bench on three copies that
+   each take back one repair of release 2.1's RTL, where the directed run
+   must fail on case A's dropped arrivals, the MBIST run on a start with
+   `tck` stopped low, or the resets run on the snapshot assertion, and the
+   other eleven pass;
+7. the spare cell check on a layout with a used cell that a list leaves
+   out;
+8. the run `test=scan_hold,seed=5` on copies whose 256x128 wrapper has lost
+   its `scan_en` gate or has it ahead of the memory test's multiplexer,
+   where it must fail;
 9. the derivative's patched copy (`make sq64-tree`),
    `signoff run signoff/fqs_sq64.toml --only lock,design,bench` on it, its
    flow through global placement with the floorplan check against its sized
@@ -447,10 +549,9 @@ passed and failed steps:
    flow through global placement (`make 900-ci-flow`) and
    `signoff run signoff/fqs_900.toml --early` on the placed layout.
 
-A local run of `.ci/run` on a fresh clone of commit 7c96217, with an empty
-HOME and a bare environment, passed 31 steps of 31 in 59 minutes, while the
-four layouts were built and two sign-off runs went on beside it; the
-longest steps were the scan hold run's fault copies (688 s), the
-derivative's directed run on its fault copy (480 s) and its bench (302 s).
-An earlier run on commit f732233, with 26 steps, took 12 minutes 27 seconds
-beside one sign-off run.
+A local run of `.ci/run` on a fresh clone of commit 25834ec, with an empty
+HOME and a bare environment, passed 30 steps of 30 in 37 minutes, beside
+the sign-off run of the release 2.2 candidate. The later commits change the
+snapshot assertion (the four-state check, the bench and the repairs case
+were run again on it and pass), the last stage's hold margin, the views and
+documents.
