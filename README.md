@@ -176,8 +176,8 @@ netlist.
 |---|---|---|---|
 | Sustained enqueue rate | 100% | 100% | bench, virus window |
 | Sustained dequeue rate | 100% | 100% | bench, virus window |
-| Evictions per arrival, pool full | 100% | 100% | bench, window without grants |
-| Dropped arrivals (full write bank), share of evictions | as low as the reserve allows | 5.1% at the default threshold of 448 | bench, window with grants in two cycles of three |
+| Evictions per arrival, pool full | 100% | 100% in the window without grants, the only window release 2.1's bench took, where no arrival can be dropped; the lowest of the six windows that the figure now takes reads 50.90% on release 2.1's RTL | bench |
+| Dropped arrivals (full write bank) | none | 5.1% of evictions at the default threshold of 448, with grants in two cycles of three; missed | bench |
 | Grant to header | at most 5 cycles | 4 cycles, checked on every header | every bench run |
 | `STATUS` bit 2 (`EVICTING`) | the window of doc/interface.rst | checked on every `STATUS` read | bench, gate level |
 | No memory enabled while `scan_en` is 1 | every enable pin at 0 | 14 pins at 0 on all 446 `clk` edges of the flush (release 2.0: all 14 at 1); at 0 through 100 cycles in traffic and 100 in the memory test | own (scan flush), bench and gate level (run `test=scan_hold,seed=5`) |
