@@ -37,13 +37,13 @@ model of the step rules, needs a staging buffer of 32 headers for case B.
      - 42
      - 0
    * - case B (threshold 512, grants in two cycles of three), victims and drops
-     - 781 and 5,888
+     - 781 and 5,888 (in the simulator, whose random flows differ from the Verilator build's)
      - 917 and 5,753
    * - dropped share of evictions, default threshold, grants in two cycles of three
      - 5.10%
      - 0
-   * - eviction figure, lowest window
-     - 50.90%
+   * - eviction figure, lowest window (Verilator build)
+     - 48.64%
      - 50.52%
    * - dropped arrivals in the workload run
      - not counted

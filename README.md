@@ -176,7 +176,7 @@ netlist.
 |---|---|---|---|
 | Sustained enqueue rate | 100% | 100% | bench, virus window |
 | Sustained dequeue rate | 100% | 100% | bench, virus window |
-| Evictions per arrival, pool full | 100% | 100% in the window without grants, the only window release 2.1's bench took, where no arrival can be dropped; the lowest of the six windows that the figure now takes reads 50.90% on release 2.1's RTL | bench |
+| Evictions per arrival, pool full | 100% | 100% in the window without grants, the only window release 2.1's bench took, where no arrival can be dropped; the lowest of the six windows that the figure now takes reads 48.64% on release 2.1's RTL in the Verilator build that sign-off uses | bench |
 | Dropped arrivals (full write bank) | none | 5.1% of evictions at the default threshold of 448, with grants in two cycles of three; missed | bench |
 | Grant to header | at most 5 cycles | 4 cycles, checked on every header | every bench run |
 | `STATUS` bit 2 (`EVICTING`) | the window of doc/interface.rst | checked on every `STATUS` read | bench, gate level |
