@@ -549,9 +549,8 @@ passed and failed steps:
    flow through global placement (`make 900-ci-flow`) and
    `signoff run signoff/fqs_900.toml --early` on the placed layout.
 
-A local run of `.ci/run` on a fresh clone of commit 25834ec, with an empty
-HOME and a bare environment, passed 30 steps of 30 in 37 minutes, beside
-the sign-off run of the release 2.2 candidate. The later commits change the
-snapshot assertion (the four-state check, the bench and the repairs case
-were run again on it and pass), the last stage's hold margin, the views and
-documents.
+A local run of `.ci/run` on a fresh clone of commit 5878249, with an empty
+HOME and a bare environment, passed 30 steps of 30 in 50 minutes, alone on
+the machine; the commits after it change only the README and the run
+record. An earlier run on commit 25834ec also passed 30 of 30, in 37
+minutes beside a sign-off run.
