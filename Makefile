@@ -193,8 +193,10 @@ export ECO_SETUP_MARGIN := 5
 # flat timing may take from hold inside the block, and what the flow's
 # extraction may read above sign-off's (doc/plan.rst). With gate inputs timed
 # alone the flow read hold at FF on the enqueue port paths 2.9 ps above
-# sign-off (+7.1 against +4.2 ps, runs/repair_2.2.rst), so 3 ps are added.
-export ECO_HOLD_MARGIN := 10
+# sign-off (+7.1 against +4.2 ps, runs/repair_2.2.rst), so the margin is the
+# goal of +5 ps plus 3.5 ps. A margin of 10 ps gave +7.0 ps at sign-off but
+# 369 hold cells, over the plan's 300 (run rel22c); 8.5 ps gave 281 cells.
+export ECO_HOLD_MARGIN := 8.5
 export ECO_SLEW_MARGIN := 5
 # 1 times inputs on one net one at a time, as sign-off does (runs/setup_gap.rst)
 export ECO_INPUTS_ALONE := 1

@@ -178,11 +178,15 @@ clock tree and global routing stages repair only real misses (margin 0) on
 estimated wires, because the reference register they see with both corners
 loaded is not sign-off's.
 
-The hold margin of the last stage is 7 ps: 5 ps that the chip's flat timing
-may read below the block's own (4 to 6 ps were seen in a flat top of this
-kit), and 2 ps by which the flow's extraction read hold on the enqueue port
-paths of release 1.1 above sign-off's parasitics with the same reference
-register (2.2 ps on the worst of five paths).
+The hold margin of the last stage is 8.5 ps: 5 ps that the chip's flat
+timing may read below the block's own (4 to 6 ps were seen in a flat top of
+this kit), which is the sign-off goal for hold, and 3.5 ps by which the
+flow's extraction may read hold on the enqueue port paths above sign-off's
+parasitics with the same reference register. With gate inputs timed alone
+the flow read 2.9 ps above sign-off on the repaired RTL's layout (runs
+rel22 and rel22c); on release 1.1 it read 2.2 ps on the worst of five
+paths. A margin of 10 ps left +7.0 ps at sign-off but took 369 hold cells,
+over the limit of 300 below; 8.5 ps took 281.
 
 An enqueue input counts from the early clock of the reference register and
 is caught on the late clock of its own register. At FF that takes about 7 ps
