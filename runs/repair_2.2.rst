@@ -189,3 +189,18 @@ its clone) and ``lock``, ``rtl`` and ``equiv`` on
 the candidate's layout (fn4). A hold margin of 8 to 9 ps, which might keep
 the hold cells under 300 and hold above +5 ps, was not tried, and no whole
 sign-off run was made after commit 90fd878.
+
+Mutant rows of the derivatives, tried again
+-------------------------------------------
+
+Both derivatives' open mutant goals rest on the sign-off's proof, which runs
+under a fixed limit of CPU time. With signoff 1.6d they were tried again on
+the RTL in their trees, which holds the repairs, by ``signoff run
+signoff/fqs_sq64.toml --only mutants`` (run mut-sq64, 4 cores, 503 s) and
+the same for fqs_900 (run mut-900, 261 s). In mut-sq64 the same three
+mutants survived as in run record-sq64-3, numbered 11, 28 and 109 in this
+draw (the former 29 is now 28; the draw follows the repaired RTL's text): 28
+of 30 and 19 of 20 control. In mut-900 control mutant 102 survived again:
+30 of 30 and 19 of 20 control. Each survivor's proof log is empty, the proof
+having been stopped at its CPU limit, so the rows in signoff/pending stand
+with their reason.

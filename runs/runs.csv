@@ -62,3 +62,5 @@ rel22b,views,flow estimate at SS,50.5,0.0,10.1,,0,,,repair_2.2.rst
 rel22c,views,sign-off extraction,67.8,0.0,7.0,0,0,0,18647,repair_2.2.rst
 fn3,synth,none,,,,,,,,repair_2.2.rst
 fn4,views,none,,,,,,,,repair_2.2.rst
+mut-sq64,none,none,,,,,,,,repair_2.2.rst
+mut-900,none,none,,,,,,,,repair_2.2.rst
