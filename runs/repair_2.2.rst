@@ -187,8 +187,55 @@ passes on 3 seeds, and partial runs passed ``design``, ``bench``,
 ``coverage`` and ``mutants`` (fn3, whose ``rtl`` check found no layout in
 its clone) and ``lock``, ``rtl`` and ``equiv`` on
 the candidate's layout (fn4). A hold margin of 8 to 9 ps, which might keep
-the hold cells under 300 and hold above +5 ps, was not tried, and no whole
-sign-off run was made after commit 90fd878.
+the hold cells under 300 and hold above +5 ps, had not been tried then; the
+next section gives the run that did.
+
+Hold margin of 8.5 ps
+---------------------
+
+The flow read hold at FF 2.9 to 3.1 ps above sign-off in runs rel22 and
+rel22c (+7.08 against +4.2 ps, +10.11 against +7.0 ps), and the hold cells
+rose from 170 to 369 between the two margins. Run h85 took the routed
+layout of rel22b and ran its last stages again with a margin of 8.5 ps:
+the hold repair inserted 155 cells and ended at +8.59 ps at FF, the check
+stage read setup +50.5 ps at SS, and the layout holds 281 hold cells
+(final DEF 910a1a16...). Commit 72aae87 sets that margin and holds the
+views. Run rel22d, ``make signoff SIGNOFF_FLAGS=--record`` in a clone of
+commit 72aae87 beside the lock with an empty HOME, on a copy of h85's
+build folder (every stage up to date; the sign-off took 75 minutes at 10
+jobs, for part of it beside the mutant runs below and a local continuous
+integration run),
+gave::
+
+   SIGNOFF OPEN fqs (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rel22c (10 ps)
+     - rel22d (8.5 ps)
+   * - setup at SS
+     - +67.8 ps
+     - +67.8 ps
+   * - hold at FF
+     - +7.0 ps
+     - +5.4 ps (``enq_hdr[501]`` into its input register)
+   * - hold cells
+     - 369
+     - 281
+   * - power at the virus
+     - 63.5 mW
+     - 63.5 mW
+   * - IR drop, VDD and VSS
+     - 0.68%, 0.78%
+     - 0.68%, 0.78%
+
+The open goals are the eviction figure (50.52%) and the dropped arrivals
+(6,195), as listed. All nine own checks passed, the four-state check among
+them on 3 seeds. Coverage read 99.1% of lines and 99.5% of branches, and
+the mutants 30 of 30 and 19 of 20 control (control mutant 102 survived,
+as on fqs_900). runs/signoff.csv is from this run.
 
 Mutant rows of the derivatives, tried again
 -------------------------------------------

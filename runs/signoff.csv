@@ -8,19 +8,19 @@ fqs,bench_restricted_eviction_pct,0
 fqs,bench_restricted_window_evictions,1000
 fqs,bench_virus_end_ns,16650
 fqs,bench_virus_start_ns,2178.04
-fqs,cell_area_um2,5444.59
+fqs,cell_area_um2,5439.46
 fqs,core_area_um2,34357.5
 fqs,die_area_um2,35179.5
 fqs,excepted_endpoints,9604
 fqs,exceptions,18
-fqs,hold_slack_ns,0.006952
+fqs,hold_slack_ns,0.005363
 fqs,max_delays_ns,31.205
 fqs,period_ns,1.205
-fqs,power_mw,63.5362
+fqs,power_mw,63.5166
 fqs,setup_slack_ns,0.06779
 fqs,synth_cells,32998
 fqs,timed_endpoints,57544
-fqs,wire_length_um,500493
+fqs,wire_length_um,500438
 fqs_900,bench_cycles,17715
 fqs_900,bench_dequeue_pct,100
 fqs_900,bench_enqueue_pct,100

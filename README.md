@@ -70,23 +70,15 @@ east edge, and the rest on the south edge.
 
 The release 2.2 candidate is **not signed off**, and no release was made.
 `make signoff SIGNOFF_FLAGS=--record`, run end to end in a clone of
-commit 0a9986b beside the lock with an empty HOME (run rel22c,
-runs/repair_2.2.rst; the layout had been built by the same command in a
-fresh clone of commit 7f21800, which differs only in the views, and every
-stage was up to date), and gave `SIGNOFF OPEN fqs (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record`. Every check passed but `goals`, where
+commit 72aae87 beside the lock with an empty HOME (run rel22d,
+runs/repair_2.2.rst; the layout, final DEF 910a1a16..., had been built
+from the routed layout of run rel22b with the hold margin of 8.5 ps, and
+every stage was up to date), gave `SIGNOFF OPEN fqs (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record`. Every check passed but `goals`, where
 the eviction figure and the dropped arrivals miss their goals of 100% and
 0, both listed in signoff/pending with their cause. The lock was compared.
-Seven of the nine own checks passed. `check-cells` failed on 369 hold
-cells against the plan's 300, since the hold margin was raised from 7 to
-10 ps to meet the hold goal (at 7 ps, run rel22: 170 cells and +4.2 ps).
-`xcheck` failed on the snapshot assertion, which fired on unknown values
-before reset. Commit 90fd878 puts the assertion under its condition,
-and with it the four-state check passes on 3 seeds, synthesis gives the same
-netlist byte for byte, and partial sign-off runs passed `design`, `bench`,
-`coverage` and `mutants` (run fn3, whose `rtl` check found no layout in its
-clone) and `lock`, `rtl` and `equiv` on the candidate's layout (run fn4). The figures below
-are those of run rel22c and of its own checks unless a row says otherwise;
-"bench" is the project's bench on the repaired RTL.
+All nine own checks passed. The figures below are those of run rel22d and
+of its own checks unless a row says otherwise; "bench" is the project's
+bench on the repaired RTL.
 
 ![placed layout of the release 2.2 candidate](doc/layout_2.2.png)
 
@@ -104,27 +96,26 @@ keeps.
 | Counter read across a short `rst_n` pulse (case E) | one count, or 0 with an error | 24 pulse placements, snapshot assertion held | bench, resets run |
 | Grant to header | at most 5 cycles | 4 cycles, checked on every header | every bench run |
 | No memory enabled while `scan_en` is 1 | every enable pin at 0 | 14 pins at 0 on all 447 `clk` edges of the flush; at 0 through 100 cycles in traffic and 100 in the memory test | own (scan flush), bench (`test=scan_hold,seed=5`) |
-| Setup, every mode, SS | slack >= 0; goal +50 ps | +67.8 ps (func, capture and mbist), shift +3170.5 ps | sign-off |
-| Hold, every mode, SS and FF | slack >= 0; goal +5.0 ps | +7.0 ps at FF, +31.0 ps at SS | sign-off |
-| Cells inserted for hold | at most 300 | **369**, over the limit (missed; at a margin of 7 ps, 170) | own (check_cells) |
-| Standard cells other than spare cells and taps | at most 41,577 | 38,668 (37,690 function, 609 delay-cell port buffers, 369 hold) | own (check_cells) |
+| Setup, every mode, SS | slack >= 0; goal +50 ps | +67.8 ps (func, capture and mbist), shift +3166.3 ps | sign-off |
+| Hold, every mode, SS and FF | slack >= 0; goal +5.0 ps | +5.4 ps at FF (`enq_hdr[501]` into its input register), +24.0 ps at SS (run rel22c, hold margin 10 ps: +7.0 ps with 369 hold cells) | sign-off |
+| Cells inserted for hold | at most 300 | 281 (at margins of 7 and 10 ps: 170 and 369) | own (check_cells) |
+| Standard cells other than spare cells and taps | at most 41,577 | 38,580 (37,690 function, 609 delay-cell port buffers, 281 hold) | own (check_cells) |
 | Spare cells | 0.5 to 1%, every cell within 30 um of a group | 455 in 35 groups, largest distance 28.11 um | own (check_spares) |
 | Static IR drop at virus power | 2.4% per rail; goal 0.90% | VDD 0.68% (4.73 mV), VSS 0.78% (5.49 mV) | sign-off |
-| Power at the virus | goal 63.7 mW | 63.5 mW, 42.7 mW of it in the memories (release 2.1: 62.8 mW) | sign-off |
+| Power at the virus | goal 63.7 mW | 63.5 mW (63.52), 42.7 mW of it in the memories (release 2.1: 62.8 mW) | sign-off |
 | Clock tree | recorded | `clk` insertion 218.1 ps at SS, skew 28.1 ps | sign-off |
 | SLVT share | at most 25% of cells | 3.7% | own |
 | Scan chains | at most 32, none over 400 flops | 32, longest 191 | own |
 | Scan capture | no unknown captured after the memory test, no preset | none in 2,048 loads | own |
-| No unknown control output after reset | none | none (3 seeds, four-state); the check failed in rel22c on the snapshot assertion, and passes from commit 90fd878 | own |
+| No unknown control output after reset | none | none (3 seeds, four-state) | own |
 | Outline and abstract | release 2.0's | die 153.468 by 229.230 um (35,179 um2), LEF byte for byte release 2.0's | own (check_abstract), sign-off |
-| Instances | about 50,000 | 46,479 without fill (38,668 cells, 455 spare cells, 7,344 taps, 12 macros); 32,998 cells and 6,054 registers after synthesis | final layout, synthesis |
+| Instances | about 50,000 | 46,391 without fill (38,580 cells, 455 spare cells, 7,344 taps, 12 macros); 32,998 cells and 6,054 registers after synthesis | final layout, synthesis |
 | Router and DRC violations | none | 0 router, 0 DRC | sign-off |
 | Coverage | goal 99.0% lines, 99.4% branches | 99.1% lines, 99.5% branches | sign-off |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control (control mutant 102 undecided, as on fqs_900) | sign-off |
 
-Known weaknesses of the candidate: the hold cells exceed the plan's 300, and a hold margin between 8 and
-9 ps, which might meet both the count and the goal since the flow reads hold
-about 3 ps above sign-off here, was not tried. An arrival is still dropped
+Known weaknesses of the candidate: hold at FF keeps only 0.4 ps over its
+goal, on an enqueue input. An arrival is still dropped
 where a read
 at the same edge forces its write into a full bank (Design review, F1).
 That happens mostly at threshold 512, where the pool has at most one free
@@ -245,7 +236,7 @@ Synthesis of release 2.0's RTL gives 32,488 cells (6,040 registers) and
 equivalence check of the ECO netlist, which holds release 2.0's cells and
 13 spare cells; sign-off counts 33,133 cells in that synthesis and 32,476 in
 release 2.0's. The RTL of the release 2.2 candidate is rtl/ as of commit
-f17a60c: release 2.1's RTL with the gating folded in and the three repairs.
+90fd878: release 2.1's RTL with the gating folded in and the three repairs.
 Later RTL changes need a reason from a report, a review or a failing test.
 The specification was changed during the work, each time with its reason in
 the design review: the memory test starts on a 0-to-1 change of its
@@ -281,7 +272,10 @@ The goal rows stand in signoff/pending with a reason that starts with
 that every subqueue that changes in a step is in that set, which every bench
 run checks in every cycle. Mutant 28 of the first record was a real fault
 that the bench missed, and a directed test now catches it
-(runs/sq64_mutant28.rst). Run record-sq64-4 (`--record --only
+(runs/sq64_mutant28.rst). Run mut-sq64 (`--only mutants` with signoff
+1.6d on the RTL in the tree, which holds the repairs) left the same three
+survivors, numbered 11, 28 and 109 in its draw, each proof stopped at its
+CPU limit (runs/repair_2.2.rst). Run record-sq64-4 (`--record --only
 bench,size,placement,routing,power,slack`) renewed the figures of those
 checks in runs/signoff.csv: setup at SS +63.3 ps, hold at FF +5.1 ps and
 68.0 mW at the virus, as the partial runs of the earlier build had read. A whole sign-off run of this layout
@@ -323,7 +317,7 @@ checks on the rebuilt layout (run own-3.0-4.0, in the clone of commit
 | Clock tree | recorded | not read on this layout: the `clocks` check of run record-sq64-3 had not ended | sign-off |
 | Router and DRC violations | none | 0 router, 0 DRC | sign-off |
 | Coverage | 99.0% lines, 99.4% branches | the coverage check passed (record-sq64-3) with two points left, an `elsif` of the flow state and a `default` of the memory test; the percentages, which a run prints at its end, were not reached | sign-off |
-| Mutants caught | goal 30 of 30 and 20 of 20 control | 28 of 30 and 19 of 20 control (open, tool; run record-sq64-3) | sign-off |
+| Mutants caught | goal 30 of 30 and 20 of 20 control | 28 of 30 and 19 of 20 control (open, tool; run record-sq64-3, and run mut-sq64 with signoff 1.6d on the repaired RTL) | sign-off |
 
 Known weaknesses of the derivative: besides the open mutant goals, the
 sign-off's timing audit did not end within about 2 hours 45 minutes in any
@@ -357,6 +351,8 @@ cores, alone on the machine) passed the same 24 checks, left the same
 survivor, and was stopped after 1 hour 35 minutes, its timing audit still
 running in all four modes; the goal row stands in signoff/pending with a
 reason that starts with `tool:`, and the flow state's assertion stands in.
+Run mut-900 (`--only mutants` with signoff 1.6d on the repaired RTL in the
+tree) left the same survivor, its proof stopped at its CPU limit.
 Run record-900-4 (`--record --only bench,size,placement,routing,power,slack`)
 recorded the figures of those checks in runs/signoff.csv. A whole sign-off
 run of this layout and the release run are still to be made. Its first
@@ -395,7 +391,7 @@ layout (run own-3.0-4.0), unless a row says otherwise.
 | Clock tree | recorded | not read on this layout: the `clocks` check had not ended in either record run | sign-off |
 | Router and DRC violations | none | 0 router, 0 DRC | sign-off |
 | Coverage | 99.0% lines, 99.4% branches | the coverage check passed (record-900-2, record-900-3); the percentages, which a run prints at its end, were not reached | sign-off |
-| Mutants caught | 30 of 30 and 20 of 20 control | 30 of 30 and 19 of 20 control (open, tool; record-900-2 and record-900-3) | sign-off |
+| Mutants caught | 30 of 30 and 20 of 20 control | 30 of 30 and 19 of 20 control (open, tool; record-900-2 and record-900-3, and run mut-900 with signoff 1.6d on the repaired RTL) | sign-off |
 
 The three products side by side:
 
@@ -549,8 +545,8 @@ passed and failed steps:
    flow through global placement (`make 900-ci-flow`) and
    `signoff run signoff/fqs_900.toml --early` on the placed layout.
 
-A local run of `.ci/run` on a fresh clone of commit 5878249, with an empty
-HOME and a bare environment, passed 30 steps of 30 in 50 minutes, alone on
-the machine; the commits after it change only the README and the run
-record. An earlier run on commit 25834ec also passed 30 of 30, in 37
-minutes beside a sign-off run.
+A local run of `.ci/run` on a fresh clone of commit f3793ce, with an empty
+HOME and a bare environment, passed 30 steps of 30 in 38 minutes beside a
+sign-off run; the commits after it change only the README, the run records
+and runs/signoff.csv. Earlier runs on commits 5878249 and 25834ec also
+passed 30 of 30, in 50 minutes alone and 37 minutes beside a sign-off run.
