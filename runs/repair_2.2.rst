@@ -235,7 +235,10 @@ The open goals are the eviction figure (50.52%) and the dropped arrivals
 (6,195), as listed. All nine own checks passed, the four-state check among
 them on 3 seeds. Coverage read 99.1% of lines and 99.5% of branches, and
 the mutants 30 of 30 and 19 of 20 control (control mutant 102 survived,
-as on fqs_900). runs/signoff.csv is from this run.
+as on fqs_900). runs/signoff.csv is from this run. Run fresh22d, ``make
+views`` from an empty build folder and HOME in a fresh clone of commit
+f3793ce (4.5 minutes), gave the same final DEF (910a1a16...) and the same
+LEF and Liberty views byte for byte.
 
 Mutant rows of the derivatives, tried again
 -------------------------------------------

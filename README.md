@@ -73,7 +73,7 @@ The release 2.2 candidate is **not signed off**, and no release was made.
 commit 72aae87 beside the lock with an empty HOME (run rel22d,
 runs/repair_2.2.rst; the layout, final DEF 910a1a16..., had been built
 from the routed layout of run rel22b with the hold margin of 8.5 ps, and
-every stage was up to date), gave `SIGNOFF OPEN fqs (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record`. Every check passed but `goals`, where
+every stage was up to date), gave `SIGNOFF OPEN fqs (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record`. `make views` from an empty build folder in a fresh clone of commit f3793ce (run fresh22d, 4.5 minutes) gave the same final DEF and views byte for byte. Every check passed but `goals`, where
 the eviction figure and the dropped arrivals miss their goals of 100% and
 0, both listed in signoff/pending with their cause. The lock was compared.
 All nine own checks passed. The figures below are those of run rel22d and
