@@ -235,10 +235,26 @@ The open goals are the eviction figure (50.52%) and the dropped arrivals
 (6,195), as listed. All nine own checks passed, the four-state check among
 them on 3 seeds. Coverage read 99.1% of lines and 99.5% of branches, and
 the mutants 30 of 30 and 19 of 20 control (control mutant 102 survived,
-as on fqs_900). runs/signoff.csv is from this run. Run fresh22d, ``make
+as on fqs_900). Run fresh22d, ``make
 views`` from an empty build folder and HOME in a fresh clone of commit
 f3793ce (4.5 minutes), gave the same final DEF (910a1a16...) and the same
 LEF and Liberty views byte for byte.
+
+Run rel22e
+----------
+
+Commit f5a6909 adds bench checks of the ``STATUS`` bit 0 and bit 1 read
+windows, of the ports' opening bounds after ``rst_n`` and ``presetn`` and
+of ``THRESHOLD`` across an APB reset, in the apb, resets and MBIST runs.
+Each failed on a copy of the RTL that breaks its rule (two added
+synchronizer stages on bit 0 or bit 1, ports held 110 ``clk`` cycles,
+configuration held back 8 ``pclk`` cycles, reset values taken while
+``presetn`` is low). A copy with one added stage passed, since no read
+completes between the window's late bound and that copy's change. Run
+rel22e, ``make signoff SIGNOFF_FLAGS=--record`` in the clone of run rel22d
+moved to commit f5a6909 (every stage up to date), gave the same verdict,
+29 passed with the goals open, and the same figures as rel22d, with all
+nine own checks passing. runs/signoff.csv is from this run.
 
 Mutant rows of the derivatives, tried again
 -------------------------------------------

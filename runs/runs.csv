@@ -67,3 +67,4 @@ mut-900,none,none,,,,,,,,repair_2.2.rst
 h85,views,flow estimate at SS,50.5,0.0,8.6,,0,,,repair_2.2.rst
 rel22d,views,sign-off extraction,67.8,0.0,5.4,0,0,0,18642,repair_2.2.rst
 fresh22d,views,none,,,,,,,,repair_2.2.rst
+rel22e,views,sign-off extraction,67.8,0.0,5.4,0,0,0,18642,repair_2.2.rst

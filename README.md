@@ -70,14 +70,16 @@ east edge, and the rest on the south edge.
 
 The release 2.2 candidate is **not signed off**, and no release was made.
 `make signoff SIGNOFF_FLAGS=--record`, run end to end in a clone of
-commit 72aae87 beside the lock with an empty HOME (run rel22d,
+commit f5a6909 beside the lock with an empty HOME (run rel22e,
 runs/repair_2.2.rst; the layout, final DEF 910a1a16..., had been built
 from the routed layout of run rel22b with the hold margin of 8.5 ps, and
 every stage was up to date), gave `SIGNOFF OPEN fqs (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record`. `make views` from an empty build folder in a fresh clone of commit f3793ce (run fresh22d, 4.5 minutes) gave the same final DEF and views byte for byte. Every check passed but `goals`, where
 the eviction figure and the dropped arrivals miss their goals of 100% and
 0, both listed in signoff/pending with their cause. The lock was compared.
-All nine own checks passed. The figures below are those of run rel22d and
-of its own checks unless a row says otherwise; "bench" is the project's
+All nine own checks passed. Run rel22d, the same command at commit
+72aae87 before the bench's checks of the `STATUS` windows and the APB reset
+bounds, gave the same verdict and figures. The figures below are those of
+run rel22e and of its own checks unless a row says otherwise; "bench" is the project's
 bench on the repaired RTL.
 
 ![placed layout of the release 2.2 candidate](doc/layout_2.2.png)
@@ -94,6 +96,9 @@ keeps.
 | Case A (arrivals split by length, then a grant every cycle) | no arrival dropped | none (release 2.1: 42) | bench, directed run |
 | MBIST start and abort with `tck` stopped low after the falling edge (cases C and D) | as specified | pass (release 2.1: no start, no abort) | bench, MBIST run |
 | Counter read across a short `rst_n` pulse (case E) | one count, or 0 with an error | 24 pulse placements, snapshot assertion held | bench, resets run |
+| `STATUS` bits 0 and 1 after an opening or an MBIST start | old value before 3 `pclk` less 2 `clk` cycles, new value after 3 `pclk` plus 1 `clk` cycle | every read outside the window as specified, at 8 openings after `rst_n`, 3 with `presetn` held low and 6 MBIST starts | bench, apb, resets and MBIST runs |
+| Ports open after `rst_n`, or after `presetn` held low | within 100 `clk` cycles, or 6 `pclk` cycles after `presetn` | 2 to 15 `clk` cycles after `rst_n`; 25 to 30 ns inside the bound after `presetn` | bench, apb and resets runs |
+| `THRESHOLD` across an APB reset | kept while `presetn` is low, reset value within 6 `pclk` cycles | as specified | bench, resets run |
 | Grant to header | at most 5 cycles | 4 cycles, checked on every header | every bench run |
 | No memory enabled while `scan_en` is 1 | every enable pin at 0 | 14 pins at 0 on all 447 `clk` edges of the flush; at 0 through 100 cycles in traffic and 100 in the memory test | own (scan flush), bench (`test=scan_hold,seed=5`) |
 | Setup, every mode, SS | slack >= 0; goal +50 ps | +67.8 ps (func, capture and mbist), shift +3166.3 ps | sign-off |
@@ -129,9 +134,14 @@ simulation, so the RTL's assertion stands in for it. The instruction
 register's update on the falling edge of `tck` shows at the ports only at
 a later edge, so no test checks it with `tck` stopped. The windows with
 licensed grants give 300 samples each, and the bank-full directed case no
-longer checks its set-up, which the alternating rule cannot build. No test
-checks the read windows of `STATUS` bits 0 and 1 or the reset bounds of
-`presetn` in the specification. The memories have typical views only, so
+longer checks its set-up, which the alternating rule cannot build. The checks
+of the read windows of `STATUS` bits 0 and 1 (apb, resets and MBIST runs)
+catch a copy of the RTL with two added synchronizer stages on either bit
+but not one with a single added stage, since no read completes in the
+6 ns between the window's late bound and that copy's change. The checks of
+the `presetn` bounds read `THRESHOLD`'s reset value through evictions, but
+not `QUANTUM`'s, and no case writes the configuration within 6 `pclk`
+cycles after `presetn` rises. The memories have typical views only, so
 paths through them, their power and their share of the IR drop are
 estimates. The 256x128 memories' power adder is derived from the virus
 run's Liberty figures, which the alternating banks raised.
@@ -545,8 +555,8 @@ passed and failed steps:
    flow through global placement (`make 900-ci-flow`) and
    `signoff run signoff/fqs_900.toml --early` on the placed layout.
 
-A local run of `.ci/run` on a fresh clone of commit f3793ce, with an empty
-HOME and a bare environment, passed 30 steps of 30 in 38 minutes beside a
+A local run of `.ci/run` on a fresh clone of commit f5a6909, with an empty
+HOME and a bare environment, passed 30 steps of 30 in 45 minutes beside a
 sign-off run; the commits after it change only the README, the run records
-and runs/signoff.csv. Earlier runs on commits 5878249 and 25834ec also
-passed 30 of 30, in 50 minutes alone and 37 minutes beside a sign-off run.
+and runs/signoff.csv. Earlier runs on commits f3793ce, 5878249 and 25834ec
+also passed 30 of 30.
