@@ -138,13 +138,28 @@ plusargs in design.json.
        model of these rules (scripts/bank_staging.py) still drops 129 of
        20,000 arrivals with 8 staged headers and none with 32, which is
        18,000 flops outside the two banks.
+       Case F at the default threshold of 448: 300 arrivals of subqueue 5
+       with a length of 1 and no grant alternate between the banks, 150 in
+       each. Then a grant comes in every cycle, and each arrival goes to
+       subqueue 9 with a length of 64 when the same cycle's grant claims a
+       header of bank 1, whose read forces the write into bank 0, and
+       otherwise to subqueue 6 with a length of 1. Every header of 6 lies in
+       bank 1 and every header of 9 in bank 0, so a visit to 6 moves up to
+       64 headers from bank 1 to bank 0 and a visit to 9 moves one back.
+       The pool stays at 300 headers while bank 0 fills to 256. From then on
+       each read of bank 1 drops its step's arrival, 44 in all, the first
+       reported 372 cycles after the first grant, until bank 1 is empty and
+       the pool holds 256. A step with a read leaves the write bank no choice, so this
+       can happen at any threshold while more than 256 headers are stored,
+       and never while at most 256 are.
      - high
      - No rule within two single-port banks with one read and one write at
        every edge serves this case. The arrival is dropped and reported on
        telemetry with bit 30 set, so both ports keep running every cycle. The
        requirements allow no such loss, so the case stands open.
      - case B in the bench and the eviction figure's windows with grants at
-       threshold 512 (figures in the README)
+       threshold 512, and case F as the last phase of ``test=workload``,
+       both counted in the dropped-arrivals figure (figures in the README)
    * - F2
      - One flow holds 400 headers, the threshold drops from 512 to 64, and an
        arrival and a grant come every cycle. Each step must remove two headers

@@ -325,7 +325,7 @@ Consequences that the design relies on:
   alternate between the banks, so a run of picks from one subqueue reads
   both banks in turn. An arrival is dropped only when a read at edge n+1
   forces its write bank and that bank is full, which can happen below the
-  threshold.
+  threshold whenever more than 256 headers are stored.
 * Every header leaves the block exactly once: on ``deq_valid``, or on
   telemetry as a victim or a dropped arrival. A core reset or MBIST run
   discards the rest.

@@ -92,8 +92,9 @@ keeps.
 |---|---|---|---|
 | Sustained enqueue and dequeue rates | 100% each | 100%, 100% | bench, virus window |
 | Evictions per arrival at the threshold, lowest of six windows | 100% | **50.52%**, at threshold 512 with grants in two cycles of three (917 victims of 1,815 arrivals at the threshold); 100% in every window at 448 and without grants; open | bench |
-| Dropped arrivals | none | **6,195** in the workload run, all but 45 at threshold 512; none in the window at 448 with grants in two cycles of three (release 2.1: 5.1% of evictions); 43, 80 and 227 in the phases with a grant in every cycle of random seeds 3 and 4 and of the scan hold run; open | bench |
+| Dropped arrivals | none | **6,239** in the workload run: 6,150 in its windows at threshold 512, 44 in case F at the default threshold with 300 headers stored, 45 between the windows; none in the window at 448 with grants in two cycles of three (release 2.1: 5.1% of evictions); 43, 80 and 227 in the phases with a grant in every cycle of random seeds 3 and 4 and of the scan hold run; open | bench |
 | Case A (arrivals split by length, then a grant every cycle) | no arrival dropped | none (release 2.1: 42) | bench, directed run |
+| Case F (300 headers of one subqueue, then each arrival sent to a subqueue by the bank that the same cycle's grant reads) | no arrival dropped | **44**, the first reported 372 cycles after the first grant with 301 headers held and the threshold of 448 not reached; counted in the dropped arrivals above; open | bench, workload run |
 | MBIST start and abort with `tck` stopped low after the falling edge (cases C and D) | as specified | pass (release 2.1: no start, no abort) | bench, MBIST run |
 | Counter read across a short `rst_n` pulse (case E) | one count, or 0 with an error | 24 pulse placements, snapshot assertion held | bench, resets run |
 | `STATUS` bits 0 and 1 after an opening or an MBIST start | old value before 3 `pclk` less 2 `clk` cycles, new value after 3 `pclk` plus 1 `clk` cycle | every read outside the window as specified, at 8 openings after `rst_n`, 3 with `presetn` held low and 6 MBIST starts | bench, apb, resets and MBIST runs |
@@ -121,13 +122,13 @@ keeps.
 
 Known weaknesses of the candidate: hold at FF keeps only 0.4 ps over its
 goal, on an enqueue input. An arrival is still dropped
-where a read
-at the same edge forces its write into a full bank (Design review, F1).
-That happens mostly at threshold 512, where the pool has at most one free
-slot and it lies in the bank last read, and rarely below the threshold in
-long phases with a grant in every cycle; the requirements allow no such
-loss, and no rule inside two single-port banks serves it, so the eviction
-and drop goals stand open. The snapshot and configuration acknowledges have
+where a read at the same edge forces its write into a full bank (Design
+review, F1). That happens at threshold 512, where the pool has at most one
+free slot and it lies in the bank last read, and at any threshold while
+more than 256 headers are stored, as case F shows at the default settings
+(44 arrivals dropped with 300 stored). The requirements allow no such loss,
+and no rule inside two single-port banks serves it, so the eviction and
+drop goals stand open. The snapshot and configuration acknowledges have
 no reset of their own and clear only when `presetn` clears their requests,
 with `clk` running. Case E cannot show a mixed snapshot in zero-delay
 simulation, so the RTL's assertion stands in for it. The instruction
