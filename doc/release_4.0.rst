@@ -95,10 +95,10 @@ Open
 ----
 
 * The release run, and a whole sign-off run of the current layout.
-* The control mutant goal (signoff/pending): the sign-off's proof did not
-  settle control mutant 102, which holds age-matrix row 27's clock gate
-  open; the flow state's assertion stands in, and fqs_900 is not signed off
-  while the row stands.
+* The control mutant goal, which the release run must judge again. The
+  record runs of this layout left control mutant 102, which holds
+  age-matrix row 27's clock gate open, undecided by the sign-off's proof;
+  a later mutants-only run on the repaired RTL proved it harmless (README).
 * Hold at FF is +5.4 ps on ``enq_hdr[81]``, about 2 ps less than release
   2.1's margin at the enqueue ports, which the chip's timing of that port
   must allow for (doc/integration.rst).

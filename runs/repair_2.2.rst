@@ -270,3 +270,57 @@ of 30 and 19 of 20 control. In mut-900 control mutant 102 survived again:
 30 of 30 and 19 of 20 control. Each survivor's proof log is empty, the proof
 having been stopped at its CPU limit, so the rows in signoff/pending stand
 with their reason.
+
+Case F and run rel23
+--------------------
+
+Case F shows that the forced write bank can drop arrivals at the default
+threshold. 300 headers of subqueue 5 with a length of 1 are stored without
+grants, 150 in each bank. Then a grant and an arrival come in every cycle,
+and each arrival goes to subqueue 9 (length 64) when the same cycle's grant
+claims a header of bank 1 and to subqueue 6 (length 1) otherwise, so bank
+0 fills while the pool holds 300 headers (Design review, F1). Commit
+fec7708 adds it as the last phase of the workload run, after every earlier
+window, so that its drops count in the dropped-arrivals figure. The bench
+runs of that tree (runs caseF, caseF-sq64 and caseF-900, ``--only
+lock,design,bench`` on fqs and ``--only design,bench`` on the two
+derivatives' trees) passed every run and printed::
+
+    case F: 44 arrivals dropped, the first reported 372 cycles after the first grant at occupancy 301
+    MISS case F: 44 arrivals dropped below the threshold
+
+on all three. The workload run's other figures stayed as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload figure
+     - before case F
+     - with case F
+   * - dropped arrivals, fqs and fqs_900
+     - 6,195
+     - 6,239
+   * - dropped arrivals, fqs_sq64
+     - 6,161
+     - 6,205
+   * - cycles, fqs
+     - 45,165
+     - 47,180
+
+Run rel23 was ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
+beside the lock with an empty HOME. ``make views`` there at commit 7da734d,
+from an empty build folder, took 3 minutes and rebuilt the same final DEF
+(910a1a16...) and views. The clone was then moved to commit 601049f, whose
+layout inputs are the same, and the sign-off took 53 minutes at 10 jobs
+with every layout stage up to date. It gave SIGNOFF OPEN, 29
+passed, with only the goals open (eviction 50.52%, dropped arrivals
+6,239), and all nine own checks passed. The proof of the mutants check
+settled control mutant 102 in 14 s (``Property proved`` in its log), so
+the control mutants read 20 of 20. runs/signoff.csv is from this run.
+
+The tool rows of the derivatives were tried again at commit 601049f with
+signoff 1.6d (``--only mutants``, 4 jobs). In run mut23-900 (178 s) the
+proof settled control mutant 102 in 16 s, 30 of 30 and 20 of 20 control,
+so the speed grade's mutant row left signoff/pending. In run mut23-sq64
+(402 s) mutants 11, 28 and 109 survived again with empty proof logs, and
+that row stands.

@@ -68,3 +68,9 @@ h85,views,flow estimate at SS,50.5,0.0,8.6,,0,,,repair_2.2.rst
 rel22d,views,sign-off extraction,67.8,0.0,5.4,0,0,0,18642,repair_2.2.rst
 fresh22d,views,none,,,,,,,,repair_2.2.rst
 rel22e,views,sign-off extraction,67.8,0.0,5.4,0,0,0,18642,repair_2.2.rst
+caseF,none,none,,,,,,,,repair_2.2.rst
+caseF-sq64,none,none,,,,,,,,repair_2.2.rst
+caseF-900,none,none,,,,,,,,repair_2.2.rst
+mut23-sq64,none,none,,,,,,,,repair_2.2.rst
+mut23-900,none,none,,,,,,,,repair_2.2.rst
+rel23,views,sign-off extraction,67.8,0.0,5.4,0,0,0,18642,repair_2.2.rst

@@ -1,7 +1,7 @@
 name,figure,value
-fqs,bench_cycles,45165
+fqs,bench_cycles,47180
 fqs,bench_dequeue_pct,100
-fqs,bench_dropped_arrivals,6195
+fqs,bench_dropped_arrivals,6239
 fqs,bench_enqueue_pct,100
 fqs,bench_eviction_pct,50.52
 fqs,bench_restricted_eviction_pct,0

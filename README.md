@@ -69,18 +69,21 @@ east edge, and the rest on the south edge.
 ### Release 2.2 candidate
 
 The release 2.2 candidate is **not signed off**, and no release was made.
-`make signoff SIGNOFF_FLAGS=--record`, run end to end in a clone of
-commit f5a6909 beside the lock with an empty HOME (run rel22e,
-runs/repair_2.2.rst; the layout, final DEF 910a1a16..., had been built
-from the routed layout of run rel22b with the hold margin of 8.5 ps, and
-every stage was up to date), gave `SIGNOFF OPEN fqs (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record`. `make views` from an empty build folder in a fresh clone of commit f3793ce (run fresh22d, 4.5 minutes) gave the same final DEF and views byte for byte. Every check passed but `goals`, where
-the eviction figure and the dropped arrivals miss their goals of 100% and
-0, both listed in signoff/pending with their cause. The lock was compared.
-All nine own checks passed. Run rel22d, the same command at commit
-72aae87 before the bench's checks of the `STATUS` windows and the APB reset
-bounds, gave the same verdict and figures. The figures below are those of
-run rel22e and of its own checks unless a row says otherwise; "bench" is the project's
-bench on the repaired RTL.
+`make signoff SIGNOFF_FLAGS=--record`, run end to end in a fresh clone of
+commit 601049f beside the lock with an empty HOME (run rel23,
+runs/repair_2.2.rst, 53 minutes), gave `SIGNOFF OPEN fqs (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record`.
+Every check passed but `goals`, where the eviction figure and the dropped
+arrivals miss their goals of 100% and 0, both listed in signoff/pending
+with their cause. The lock was compared. All nine own checks passed.
+Every layout stage was up to date: `make views` had built the layout from
+an empty build folder in the same clone at commit 7da734d, whose layout
+inputs equal 601049f's, in 3 minutes, with the same final DEF as before
+(910a1a16...) and views byte for byte. The
+figures below are those of run rel23 and of its own checks unless a row
+says otherwise; "bench" is the project's bench on the repaired RTL. They
+equal those of the earlier run rel22e (commit f5a6909) but for the bench's
+case F, which adds 44 dropped arrivals, and control mutant 102, which the
+sign-off's proof now settles.
 
 ![placed layout of the release 2.2 candidate](doc/layout_2.2.png)
 
@@ -118,7 +121,7 @@ keeps.
 | Instances | about 50,000 | 46,391 without fill (38,580 cells, 455 spare cells, 7,344 taps, 12 macros); 32,998 cells and 6,054 registers after synthesis | final layout, synthesis |
 | Router and DRC violations | none | 0 router, 0 DRC | sign-off |
 | Coverage | goal 99.0% lines, 99.4% branches | 99.1% lines, 99.5% branches | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control (control mutant 102 undecided, as on fqs_900) | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 control (control mutant 102 proved harmless by the sign-off's proof in 14 s) | sign-off |
 
 Known weaknesses of the candidate: hold at FF keeps only 0.4 ps over its
 goal, on an enqueue input. An arrival is still dropped
@@ -363,7 +366,11 @@ survivor, and was stopped after 1 hour 35 minutes, its timing audit still
 running in all four modes; the goal row stands in signoff/pending with a
 reason that starts with `tool:`, and the flow state's assertion stands in.
 Run mut-900 (`--only mutants` with signoff 1.6d on the repaired RTL in the
-tree) left the same survivor, its proof stopped at its CPU limit.
+tree) left the same survivor, its proof stopped at its CPU limit. Run
+mut23-900, the same command at commit 601049f on a later machine, proved
+control mutant 102 harmless in 16 s (30 of 30 and 20 of 20 control), so its
+goal row was taken out of signoff/pending; the goal is judged again in the
+speed grade's next whole sign-off run.
 Run record-900-4 (`--record --only bench,size,placement,routing,power,slack`)
 recorded the figures of those checks in runs/signoff.csv. A whole sign-off
 run of this layout and the release run are still to be made. Its first
@@ -402,7 +409,7 @@ layout (run own-3.0-4.0), unless a row says otherwise.
 | Clock tree | recorded | not read on this layout: the `clocks` check had not ended in either record run | sign-off |
 | Router and DRC violations | none | 0 router, 0 DRC | sign-off |
 | Coverage | 99.0% lines, 99.4% branches | the coverage check passed (record-900-2, record-900-3); the percentages, which a run prints at its end, were not reached | sign-off |
-| Mutants caught | 30 of 30 and 20 of 20 control | 30 of 30 and 19 of 20 control (open, tool; record-900-2 and record-900-3, and run mut-900 with signoff 1.6d on the repaired RTL) | sign-off |
+| Mutants caught | 30 of 30 and 20 of 20 control | 30 of 30 and 20 of 20 control (run mut23-900, `--only mutants` on the repaired RTL; record-900-2, record-900-3 and mut-900 left control mutant 102 undecided) | sign-off |
 
 The three products side by side:
 
@@ -417,7 +424,7 @@ The three products side by side:
 | Worst IR drop | 0.77% (VSS) | 0.85% (VSS) | 1.09% (VSS) |
 | SLVT cells | 3.2% | 5.5% | 7.1% |
 | Longest scan chain | 190 | 324 | 190 |
-| Signed off | yes | no (mutant goals open) | no (control mutant goal open) |
+| Signed off | yes | no (mutant goals open) | no (whole sign-off not run) |
 
 ## Repository
 
