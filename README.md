@@ -563,8 +563,7 @@ passed and failed steps:
    flow through global placement (`make 900-ci-flow`) and
    `signoff run signoff/fqs_900.toml --early` on the placed layout.
 
-A local run of `.ci/run` on a fresh clone of commit f5a6909, with an empty
-HOME and a bare environment, passed 30 steps of 30 in 45 minutes beside a
-sign-off run; the commits after it change only the README, the run records
-and runs/signoff.csv. Earlier runs on commits f3793ce, 5878249 and 25834ec
-also passed 30 of 30.
+A local run of `.ci/run` on a fresh clone of commit 905fed1, with an empty
+HOME and a bare environment, passed 30 steps of 30 in 25 minutes (run
+ci23); the commits after it change only documents. Earlier runs on commits
+f5a6909, f3793ce, 5878249 and 25834ec also passed 30 of 30.
