@@ -75,3 +75,6 @@ mut23-sq64,none,none,,,,,,,,repair_2.2.rst
 mut23-900,none,none,,,,,,,,repair_2.2.rst
 rel23,views,sign-off extraction,67.8,0.0,5.4,0,0,0,18642,repair_2.2.rst
 ci23,none,none,,,,,,,,repair_2.2.rst
+bench24,none,none,,,,,,,,apb_reset_config.rst
+apbcfg,none,none,,,,,,,,apb_reset_config.rst
+ci24,none,none,,,,,,,,apb_reset_config.rst

@@ -102,7 +102,8 @@ keeps.
 | Counter read across a short `rst_n` pulse (case E) | one count, or 0 with an error | 24 pulse placements, snapshot assertion held | bench, resets run |
 | `STATUS` bits 0 and 1 after an opening or an MBIST start | old value before 3 `pclk` less 2 `clk` cycles, new value after 3 `pclk` plus 1 `clk` cycle | every read outside the window as specified, at 8 openings after `rst_n`, 3 with `presetn` held low and 6 MBIST starts | bench, apb, resets and MBIST runs |
 | Ports open after `rst_n`, or after `presetn` held low | within 100 `clk` cycles, or 6 `pclk` cycles after `presetn` | 2 to 15 `clk` cycles after `rst_n`; 25 to 30 ns inside the bound after `presetn` | bench, apb and resets runs |
-| `THRESHOLD` across an APB reset | kept while `presetn` is low, reset value within 6 `pclk` cycles | as specified | bench, resets run |
+| `THRESHOLD` and `QUANTUM` across an APB reset | kept while `presetn` is low, reset values within 6 `pclk` cycles | as specified; `QUANTUM` seen in the order of grants, which differs from the other value's in 72 steps with `presetn` low and in 16 after the bound (run bench24) | bench, resets run |
+| Configuration write set up in the first `pclk` cycle after `presetn` rises | in use when it completes and read back, at most two added wait states | as specified: 5 wait states for `THRESHOLD` and for `QUANTUM` with the core running, 2 with the core in reset (run bench24) | bench, resets run |
 | Grant to header | at most 5 cycles | 4 cycles, checked on every header | every bench run |
 | No memory enabled while `scan_en` is 1 | every enable pin at 0 | 14 pins at 0 on all 447 `clk` edges of the flush; at 0 through 100 cycles in traffic and 100 in the memory test | own (scan flush), bench (`test=scan_hold,seed=5`) |
 | Setup, every mode, SS | slack >= 0; goal +50 ps | +67.8 ps (func, capture and mbist), shift +3166.3 ps | sign-off |
@@ -143,9 +144,12 @@ of the read windows of `STATUS` bits 0 and 1 (apb, resets and MBIST runs)
 catch a copy of the RTL with two added synchronizer stages on either bit
 but not one with a single added stage, since no read completes in the
 6 ns between the window's late bound and that copy's change. The checks of
-the `presetn` bounds read `THRESHOLD`'s reset value through evictions, but
-not `QUANTUM`'s, and no case writes the configuration within 6 `pclk`
-cycles after `presetn` rises. The memories have typical views only, so
+the `presetn` bounds read `THRESHOLD`'s reset value through evictions and
+`QUANTUM`'s through the order of grants, which shows a change of quantum 3
+to 4 `clk` cycles after the step that takes it, and neither sees a change
+in the quiet cycles just before `presetn` rises. With the core running, a
+write set up just after `presetn` is held to the bench's general bound of
+14 wait states, not to its own wait plus two (runs/apb_reset_config.rst). The memories have typical views only, so
 paths through them, their power and their share of the IR drop are
 estimates. The 256x128 memories' power adder is derived from the virus
 run's Liberty figures, which the alternating banks raised.
@@ -563,7 +567,14 @@ passed and failed steps:
    flow through global placement (`make 900-ci-flow`) and
    `signoff run signoff/fqs_900.toml --early` on the placed layout.
 
-A local run of `.ci/run` on a fresh clone of commit 905fed1, with an empty
-HOME and a bare environment, passed 30 steps of 30 in 25 minutes (run
-ci23); the commits after it change only documents. Earlier runs on commits
-f5a6909, f3793ce, 5878249 and 25834ec also passed 30 of 30.
+`tests/cases/apb_reset_config/run.sh` runs by hand, outside continuous
+integration: the bench on five faulty copies of the APB unit and three
+misuses of the bench around an APB reset, where the resets run alone must
+fail in its check and the other eleven pass. Run apbcfg at commit 903b2d4
+passed it, 8 of 8 in 8 minutes (runs/apb_reset_config.rst).
+
+A local run of `.ci/run` on a fresh clone of commit 903b2d4, with an empty
+HOME and a bare environment, passed 30 steps of 30 in 26 minutes (run
+ci24); the commits after it change only documents and the speed grade's
+views and picture. Earlier runs on commits 905fed1, f5a6909, f3793ce,
+5878249 and 25834ec also passed 30 of 30.
