@@ -416,14 +416,17 @@ V900_SDC_DIR := constraints/900
 V900_SDC_ALL := $(wildcard $(V900_SDC_DIR)/*.sdc) constraints/fqs_ports.sdc
 V900_IR_LIMITS := VDD=2.4 VSS=2.4
 
-# Repair margins are release 2.0's. Hold cells are held to 1% of release
+# Repair margins are release 2.0's but for hold, which is repaired to 10 ps at
+# FF: sign-off read the enqueue ports' hold 3.9 ps under the flow on the
+# layout of the repaired RTL (4.96 ps against 8.89 ps on enq_hdr[347]), below
+# the goal of 5 ps. Hold cells are held to 1% of release
 # 2.0's limit of 41,577 standard cells, which stands in the same outline.
 # The grade writes its feed points to a copy of its own, since its sign-off
 # reads release 2.0's signoff/power_sources.toml.
 V900_SETTINGS = FLOW_DIR=$(V900_DIR)/flow VERIF_DIR=$(V900_DIR)/verif RTL_FILES="$(V900_RTL_FILES)" \
 	SDC_FILE=$(V900_SDC_DIR)/fqs_func.sdc SDC_ALL="$(V900_SDC_ALL)" MODE_SDC_DIR=$(V900_SDC_DIR) \
 	FLOORPLAN_CORE=release PIN_PLACEMENT=release POWER_SOURCES=$(V900_DIR)/power_sources.toml \
-	ECO_INPUTS_ALONE=1 SCAN_ORDER=domain SLVT_MAX_PCT=25 MAX_HOLD_CELLS=415 MAX_FUNCTION_CELLS=41577 \
+	ECO_INPUTS_ALONE=1 ECO_HOLD_MARGIN=10 SCAN_ORDER=domain SLVT_MAX_PCT=25 MAX_HOLD_CELLS=415 MAX_FUNCTION_CELLS=41577 \
 	SIGNOFF_CONFIG=signoff/fqs_900.toml SIGNOFF_OUT=build/signoff/fqs_900 IR_MAPS=build/ir_maps_900/{rail}.png \
 	IR_MAP_RUN=build/signoff/fqs_900 IR_LIMITS="$(V900_IR_LIMITS)" ABSTRACT_REFERENCE=views/fqs.lef
 
