@@ -323,7 +323,8 @@ signoff 1.6d (``--only mutants``, 4 jobs). In run mut23-900 (178 s) the
 proof settled control mutant 102 in 16 s, 30 of 30 and 20 of 20 control,
 so the speed grade's mutant row left signoff/pending. In run mut23-sq64
 (402 s) mutants 11, 28 and 109 survived again with empty proof logs, and
-that row stands.
+that row stands. Run mut24-sq64, the same command at commit 16f441a
+(342 s, 4 jobs), left the same three survivors.
 
 Run ci23, ``.ci/run`` in a fresh clone of commit 905fed1 with an empty HOME
 and a bare environment, passed 30 steps of 30 in 25 minutes.

@@ -79,3 +79,4 @@ bench24,none,none,,,,,,,,apb_reset_config.rst
 apbcfg,none,none,,,,,,,,apb_reset_config.rst
 ci24,none,none,,,,,,,,apb_reset_config.rst
 sq64-rep,eco,flow extraction at SS after hold repair,-3.9,-3.9,24.1,,,,,sq64_repaired_layout.rst
+mut24-sq64,none,none,,,,,,,,repair_2.2.rst

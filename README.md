@@ -293,7 +293,8 @@ that the bench missed, and a directed test now catches it
 (runs/sq64_mutant28.rst). Run mut-sq64 (`--only mutants` with signoff
 1.6d on the RTL in the tree, which holds the repairs) left the same three
 survivors, numbered 11, 28 and 109 in its draw, each proof stopped at its
-CPU limit (runs/repair_2.2.rst). Run record-sq64-4 (`--record --only
+CPU limit, and so did runs mut23-sq64 and mut24-sq64, the same command at
+commits 601049f and 16f441a (runs/repair_2.2.rst). Run record-sq64-4 (`--record --only
 bench,size,placement,routing,power,slack`) renewed the figures of those
 checks in runs/signoff.csv: setup at SS +63.3 ps, hold at FF +5.1 ps and
 68.0 mW at the virus, as the partial runs of the earlier build had read. A whole sign-off run of this layout
