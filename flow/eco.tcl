@@ -156,7 +156,7 @@ proc recover_vt {margin} {
             lappend candidates [list $slack [$inst getName] $base $out]
         }
     }
-    set swapped 0
+    set swapped {}
     foreach candidate [lsort -real -decreasing -index 0 $candidates] {
         lassign $candidate slack name base out
         set kept 0
@@ -168,14 +168,34 @@ proc recover_vt {margin} {
             }
         }
         if {$kept} {
-            incr swapped
+            dict set swapped $name $base
         } else {
             replace_cell $name ${base}_ASAP7_75t_SL
         }
     }
     puts [format "eco slow: %d of %d SLVT cells off the clock nets swapped, setup %.2f ps" \
-        $swapped [llength $candidates] [sta::worst_slack -max]]
+        [dict size $swapped] [llength $candidates] [sta::worst_slack -max]]
     repair_timing -setup -setup_margin $margin -sequence vt_swap
+
+    # The swaps read setup alone, and a slower driver can leave its net over the
+    # slew limit. Every swapped driver of such a net goes back to SLVT.
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    with_output_to_variable report { report_check_types -max_slew -violators -verbose }
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    set restored 0
+    foreach {line pin} [regexp -all -inline -line {^Pin (\S+) } $report] {
+        set term [[ord::get_db_block] findITerm [string map {"\\" ""} $pin]]
+        if {$term eq "NULL"} continue
+        foreach term [[$term getNet] getITerms] {
+            set name [[$term getInst] getName]
+            if {![$term isOutputSignal] || ![dict exists $swapped $name]} continue
+            replace_cell $name [dict get $swapped $name]_ASAP7_75t_SL
+            dict unset swapped $name
+            incr restored
+        }
+    }
+    puts [format "eco slow: %d swapped drivers of nets over the slew limit back to SLVT, setup %.2f ps" \
+        $restored [sta::worst_slack -max]]
 }
 
 if {$corner eq "slow" && !$env(ECO_CHECK) && $env(ECO_VT_MARGIN) ne "off"} {
