@@ -202,15 +202,20 @@ export ECO_SLEW_MARGIN := 5
 export ECO_INPUTS_ALONE := 1
 # setup slack at SS that leakage recovery on the routed layout keeps, in ps, or off
 export ECO_VT_MARGIN := off
-ECO_ENV := $(STAGE_ENV) FAST_LIBS HOLD_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_INPUTS_ALONE ECO_VT_MARGIN
+# a net whose loads all have less setup slack than this at SS, in ps, takes no
+# hold cell at FF, or off
+export ECO_HOLD_KEEP := off
+ECO_KEPT_NETS = $(if $(filter off,$(ECO_HOLD_KEEP)),,$(FLOW_DIR)/eco_setup_kept_nets.txt)
+ECO_ENV := $(STAGE_ENV) FAST_LIBS HOLD_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_INPUTS_ALONE ECO_VT_MARGIN \
+	ECO_HOLD_KEEP
 
 # setup and slew at the slow corner, then hold at the fast one, then the slow one again
 .PHONY: eco
 eco: detail-route
 	@$(STAGE) --name eco_setup --inputs $(FLOW_DIR)/detail_route.def flow/eco.tcl $(PNR_HOOKS) $(SDC_ALL) \
-		--outputs $(FLOW_DIR)/eco_setup.odb --env $(ECO_ENV) -- \
+		--outputs $(FLOW_DIR)/eco_setup.odb $(ECO_KEPT_NETS) --env $(ECO_ENV) -- \
 		env ECO_CORNER=slow ECO_FROM=detail_route ECO_TO=eco_setup ECO_CHECK=0 $(PNR) flow/eco.tcl
-	@$(STAGE) --name eco --inputs $(FLOW_DIR)/eco_setup.def flow/eco.tcl $(PNR_HOOKS) $(SDC_ALL) \
+	@$(STAGE) --name eco --inputs $(FLOW_DIR)/eco_setup.def $(ECO_KEPT_NETS) flow/eco.tcl $(PNR_HOOKS) $(SDC_ALL) \
 		--outputs $(FLOW_DIR)/eco.odb --env $(ECO_ENV) -- \
 		env ECO_CORNER=fast ECO_FROM=eco_setup ECO_TO=eco ECO_CHECK=0 $(PNR) flow/eco.tcl
 	@$(STAGE) --name eco_check --inputs $(FLOW_DIR)/eco.def flow/eco.tcl $(PNR_HOOKS) $(SDC_ALL) \
@@ -385,12 +390,15 @@ SQ64_RTL_FILES = $(addprefix $(SQ64_TREE)/,$(RTL_FILES))
 # Setup repair aims at 45 ps on global routes, which read about 12 ps under the
 # routed wires, and at 55 ps on the routed layout, for the goal of 50 ps at
 # sign-off, which read 2 ps above the flow's last stage on this layout. Leakage
-# recovery then gives back slack above 60 ps. Hold cells are at most 1% of the
-# standard cells, the standard cells at most 20% above synthesis's 57,774, and
-# SLVT cells at most 12% (doc/plan.rst, Derivative fqs_sq64; runs/sq64_leakage.rst).
+# recovery then gives back slack above 60 ps, so hold repair at FF keeps off
+# nets whose loads all have under 150 ps at SS: one hold cell on a memory's
+# read address cost 69 ps there (runs/sq64_repaired_layout.rst). Hold cells are
+# at most 1% of the standard cells, the standard cells at most 20% above
+# synthesis's 57,774, and SLVT cells at most 12% (doc/plan.rst, Derivative
+# fqs_sq64; runs/sq64_leakage.rst).
 SQ64_SETTINGS = FLOW_DIR=$(SQ64_DIR)/flow VERIF_DIR=$(SQ64_DIR)/verif RTL_FILES="$(SQ64_RTL_FILES)" \
 	FLOORPLAN_CORE=sized PIN_PLACEMENT=shifted POWER_SOURCES=signoff/sq64/power_sources.toml ECO_INPUTS_ALONE=1 \
-	GRT_SETUP_MARGIN=45 ECO_SETUP_MARGIN=55 ECO_VT_MARGIN=60 SCAN_ORDER=domain SLVT_MAX_PCT=12 \
+	GRT_SETUP_MARGIN=45 ECO_SETUP_MARGIN=55 ECO_VT_MARGIN=60 ECO_HOLD_KEEP=150 SCAN_ORDER=domain SLVT_MAX_PCT=12 \
 	FLOORPLAN_CHECK_OPTIONS="--outline sized --die-area 41605 42445" \
 	SIGNOFF_CONFIG=signoff/fqs_sq64.toml SIGNOFF_OUT=build/signoff/fqs_sq64 IR_MAPS=build/ir_maps_sq64/{rail}.png \
 	IR_MAP_RUN=build/signoff/fqs_sq64 IR_LIMITS="$(SQ64_IR_LIMITS)" MAX_HOLD_CELLS=690 MAX_FUNCTION_CELLS=69329 \

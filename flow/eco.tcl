@@ -107,7 +107,24 @@ if {!$setup_short && !$hold_short && !$slew_short} {
     if {$hold_short} {
         # Hold repair may use the delay cells, which are barred as general buffers.
         unset_dont_use [get_lib_cells $env(HOLD_CELLS)]
+
+        # This corner cannot see setup at SS, so the nets that the slow stage
+        # found short of setup there are kept from hold repair, which then pads
+        # the short branch of such a path instead.
+        set kept {}
+        if {$corner eq "fast" && $env(ECO_HOLD_KEEP) ne "off"} {
+            set file [open $env(RUN_DIR)/$env(ECO_FROM)_kept_nets.txt]
+            foreach name [split [string trim [read $file]] "\n"] {
+                set net [$block findNet $name]
+                if {$net eq "NULL" || [$net isDoNotTouch]} continue
+                $net setDoNotTouch 1
+                lappend kept $net
+            }
+            close $file
+            puts "eco fast: [llength $kept] nets short of setup at SS kept from hold repair"
+        }
         repair_hold $env(ECO_HOLD_MARGIN)
+        foreach net $kept { $net setDoNotTouch 0 }
         set_dont_use [get_lib_cells $env(HOLD_CELLS)]
     }
     foreach inst $locked {
@@ -207,6 +224,30 @@ if {$corner eq "slow" && !$env(ECO_CHECK) && $env(ECO_VT_MARGIN) ne "off"} {
 
 if {$corner eq "slow" && [slew_misses]} {
     error "[slew_misses] pins are over their slew limit with the test inputs free"
+}
+
+# Nets whose every load is short of setup at SS, for hold repair at FF. Hold
+# repair buffers only the loads that miss hold, so a net stays open to it while
+# one load has slack to spare, as a scan output does beside its functional loads.
+if {$corner eq "slow" && !$env(ECO_CHECK) && $env(ECO_HOLD_KEEP) ne "off"} {
+    set kept {}
+    foreach net [get_nets *] {
+        set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+        if {$loads eq ""} continue
+        set short 1
+        foreach load $loads {
+            set slack [get_property $load slack_max]
+            if {$slack eq "" || $slack >= $env(ECO_HOLD_KEEP)} {
+                set short 0
+                break
+            }
+        }
+        if {$short} { lappend kept [[sta::sta_to_db_net $net] getName] }
+    }
+    set file [open $env(RUN_DIR)/$env(ECO_TO)_kept_nets.txt w]
+    puts $file [join $kept "\n"]
+    close $file
+    puts "eco slow: [llength $kept] nets under $env(ECO_HOLD_KEEP) ps of setup"
 }
 
 set reports $env(RUN_DIR)/$env(ECO_TO)
