@@ -593,8 +593,15 @@ repair aims at 45 ps on global routes and 55 ps on the routed layout. The
 routed layout then gives slack above 60 ps back to leakage: each SLVT cell
 off the clock nets goes to RVT, or else LVT, where the slack through its
 output stays above 60 ps (``ECO_VT_MARGIN``), and a repair by threshold
-voltage alone mends the ends that a neighbour's swap pushed under it. The
+voltage alone mends the ends that a neighbour's swap pushed under it, and a
+swapped driver of a net over the slew limit goes back to SLVT. The
 flavours share footprints and pins, so no wire changes.
+
+Hold repair at FF cannot see that slack. A hold cell on a memory's read
+address cost 69 ps at SS where the recovery had left 65 ps
+(runs/sq64_repaired_layout.rst), so hold repair keeps off every net whose
+loads all have under 150 ps of setup at SS (``ECO_HOLD_KEEP``) and pads the
+short branch of such a path instead.
 
 Speed grade fqs_900
 -------------------

@@ -80,3 +80,5 @@ apbcfg,none,none,,,,,,,,apb_reset_config.rst
 ci24,none,none,,,,,,,,apb_reset_config.rst
 sq64-rep,eco,flow extraction at SS after hold repair,-3.9,-3.9,24.1,,,,,sq64_repaired_layout.rst
 mut24-sq64,none,none,,,,,,,,repair_2.2.rst
+sq64-keep,views,flow extraction at SS after hold repair,60.0,0.0,24.1,,0,,22845,sq64_repaired_layout.rst
+sq64-slack3,views,sign-off extraction,66.0,0.0,7.3,,,,,sq64_repaired_layout.rst

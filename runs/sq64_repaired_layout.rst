@@ -4,9 +4,11 @@ Derivative layout of the repaired RTL
 The derivative's layout was built again from the RTL in the tree, which
 holds the three repairs of the release 2.2 candidate, with ``make
 sq64-views`` and the settings of commit 7584021 (run sq64-rep). It did not
-reach the end of the flow, so the derivative's committed layout, views and
-picture still predate the repairs. Nothing of this run was committed but
-this record.
+reach the end of the flow. Two changes to the routed layout's ECO then
+took run sq64-keep through ``make sq64-views`` and ``make sq64-picture``.
+
+Run sq64-rep
+------------
 
 Synthesis, floorplan, placement, the tree and both routers ran as before.
 The routed layout read setup +79.8 ps at SS before leakage recovery, which
@@ -35,8 +37,97 @@ memory's read address. That halved the recovery (3,263 of 4,307 swapped)
 and the check read +51.25 ps, still under the derivative's routed margin
 of 55 ps, which is set for its sign-off goal of +50 ps.
 
-The two changes were not committed, since neither gives a layout. The
-cause to work on next is the hold cell at the memory's address pin: the
-recovery cannot know the cost of a hold cell that the FF corner adds later,
-and a cell of the weakest size at a macro pin costs far more at SS than the
-flow's margins allow for.
+Cause
+-----
+
+The address pin is driven by ``remap15999`` (OAI21x1, SLVT), which merges
+the functional address (input A2) with the memory test's select (input A1,
+from ``u_mbist.active`` through ``rebuffer5139``). Hold at FF is set by the
+test branch, three cells long, and setup at SS by the functional branch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin of the merge
+     - Setup at SS (ps)
+     - Hold at FF before repair (ps)
+   * - ``remap15999/A2``, functional address
+     - +65.1
+     - not binding
+   * - ``remap15999/A1``, test select
+     - +933.3
+     - +6.27
+   * - ``raddr_in[6]``
+     - +65.1
+     - +6.27
+
+Hold missed its margin of 8.5 ps by 2.2 ps. The FF stage has only the fast
+corner loaded, where no end had under 216 ps of setup, and hold repair
+padded the driver nearest the end, the merge's output. That cell
+delays the functional branch too, and it cost 69 ps at SS (+65.1 to
+-3.93 ps). Before recovery the same end had +116.2 ps, so the recovery
+alone would not have failed it, and neither would keeping SLVT on the
+fan-in: the cell takes more than the headroom that the recovery can
+leave. Of the 104 hold cells in that layout, this was the only one on a
+path under 370 ps of setup at SS.
+
+Fix
+---
+
+Leakage recovery now puts every swapped driver of a net over the slew
+limit back to SLVT, as the first working copy did. The slow stage then
+lists every net whose loads all have under 150 ps of setup at SS
+(``ECO_HOLD_KEEP``, set for the derivative alone), and the FF stage marks
+them as not to be touched during hold repair. Repair then goes back along
+the path to the next driver that has a load to spare, here
+``rebuffer5139``, and pads the test branch only. A net with one load to
+spare stays open, since hold repair buffers only the loads that miss hold;
+a first try that kept nets by their driver's slack left scan outputs with
+functional fan-out unrepaired and hold at +4.89 ps at FF.
+
+Results
+-------
+
+Flow figures are those of the stages' logs in build/sq64/flow. Sign-off's
+are from ``signoff run signoff/fqs_sq64.toml --only slack,electrical -j 4``
+(run sq64-slack3, build/signoff/sq64_slack), which passed both checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - sq64-rep
+     - sq64-keep
+   * - setup at SS after recovery (eco_setup)
+     - +60.0 ps, stopped on slew
+     - +60.0 ps
+   * - nets kept from hold repair at FF
+     - none
+     - 27,154
+   * - hold at FF after repair (eco)
+     - +8.58 ps, 72 cells
+     - +8.58 ps, 72 cells
+   * - setup and hold at SS (eco_check)
+     - -3.93 / +24.11 ps
+     - +60.00 / +24.11 ps
+   * - hold cells, standard cells (check-cells)
+     - not reached
+     - 104 of 690, 67,473 of 69,329
+   * - SLVT (check-slvt)
+     - not reached
+     - 7.0%, 4,730 of 68,019
+   * - router violations after the ECO
+     - not reached
+     - 0
+   * - setup at SS, every mode (sign-off)
+     - not reached
+     - +65.95 ps
+   * - hold at FF, every mode (sign-off)
+     - not reached
+     - +7.32 ps
+
+Sign-off's worst setup end is ``u_drr.pq_slot[2][4]`` and its worst hold
+end the enqueue port ``enq_hdr[18]``. The block and the speed grade keep
+both settings off and rebuilt to the same final DEF (910a1a16... and
+06896c63...). A full sign-off of the derivative was not run, nor were its
+own checks other than check-cells and check-slvt.

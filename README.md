@@ -267,7 +267,7 @@ free, and the TAP's updates take the falling edge of `tck`.
 ### fqs_sq64
 
 `fqs_sq64` is **not signed off**, and release 3.0 has not been made (there
-is no tag `v3.0`). Its current layout, with the leakage recovery of
+is no tag `v3.0`). Its previous layout, with the leakage recovery of
 runs/sq64_leakage.rst, was rebuilt in a fresh clone of commit 7c96217 with
 an empty build folder and HOME, and its LEF and Liberty views equal
 views/sq64 byte for byte. Run record-sq64-3 (`signoff run
@@ -300,6 +300,15 @@ checks in runs/signoff.csv: setup at SS +63.3 ps, hold at FF +5.1 ps and
 68.0 mW at the virus, as the partial runs of the earlier build had read. A whole sign-off run of this layout
 and the release run are still to be made. Release 2.1 stays the delivered
 830 MHz layout.
+
+The layout was then built again from the repaired RTL (run sq64-keep,
+runs/sq64_repaired_layout.rst), and views/sq64 and the picture below are of
+it. Its die is 167.562 by 250.290 um (41,939 um2). The flow's last stage
+reads +60.0 ps of setup at SS, and a partial sign-off (run sq64-slack3,
+`--only slack,electrical`) read +66.0 ps of setup at SS and +7.3 ps of hold
+at FF in every mode. It holds 104 hold cells, 67,473 standard cells and 7.0%
+SLVT cells. No whole sign-off run of it has been made, so the table below
+gives the figures of the previous layout.
 
 ![placed layout of fqs_sq64](doc/layout_sq64.png)
 
