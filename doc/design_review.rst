@@ -987,12 +987,12 @@ drop at 1.111 ns.
    * - Id
      - Decision
    * - V1
-     - Accepted in part. The plan budgets every group of ends and charges the memory pins as proposed, and the RTL keeps its gate. Runs v1_20 and v1_21 read -31.45 ps at SS on both layouts. On release 2.1, ``wen_in`` of ``u_copy_evict`` read -21.5 ps and that of ``u_copy_deq`` -11.0 ps (release 2.0: +25.8 and +35.5 ps), and ``raddr_in`` of ``u_copy_deq`` -14.7 ps on both. The 46.5 and 47.2 ps that the enables lost came through the ECO's two spare cells, which the synthesized gate does not have. In run p900-1 the enables keep +162.4 and +173.2 ps and every end at least +71.5 ps, so the RTL move is not made.
+     - Accepted in part. The plan budgets every group of ends and charges the memory pins as proposed, and the RTL keeps its gate. Runs v1_20 and v1_21 read -31.45 ps at SS on both layouts. On release 2.1, ``wen_in`` of ``u_copy_evict`` read -21.5 ps and that of ``u_copy_deq`` -11.0 ps (release 2.0: +25.8 and +35.5 ps), and ``raddr_in`` of ``u_copy_deq`` -14.7 ps on both. The 46.5 and 47.2 ps that the enables lost came through the ECO's two spare cells, which the synthesized gate does not have. In run p900-1 the enables keep +162.4 and +173.2 ps and every end at least +71.5 ps, so the RTL move is not made. On the layout of the repaired RTL every end keeps at least +41.5 ps (run rel900b).
    * - V2
-     - Accepted. The die-area goal is release 2.0's die (35,170 to 35,190 um2), and the limits file holds it. The 58.8% is the floorplan's estimate for the end of the flow. In run p900-1 the floorplan planned 58.5% in the control area (release 2.0 58.3%) with no spill, under the 60% ceiling, and the cells placed inside the area filled 34.2% of it at the end (release 2.0 34.8%). The standard cells stayed at 39,446 of the 41,577 allowed, 150 of them hold cells, and the function cells grew 17.1% over synthesis. Global routing left 398 edges over their adjusted capacity by 402 tracks (release 2.0 216 by 216), all with free tracks, and the layout has no DRC violation. The flow's own repair closed it with 7.1% SLVT cells, and no clock group is skewed.
+     - Accepted. The die-area goal is release 2.0's die (35,170 to 35,190 um2), and the limits file holds it. The 58.8% is the floorplan's estimate for the end of the flow. In run p900-1 the floorplan planned 58.5% in the control area (release 2.0 58.3%) with no spill, under the 60% ceiling, and the cells placed inside the area filled 34.2% of it at the end (release 2.0 34.8%). The standard cells stayed at 39,446 of the 41,577 allowed, 150 of them hold cells, and the function cells grew 17.1% over synthesis. Global routing left 398 edges over their adjusted capacity by 402 tracks (release 2.0 216 by 216), all with free tracks, and the layout has no DRC violation. The flow's own repair closed it with 7.1% SLVT cells, and no clock group is skewed. The layout of the repaired RTL holds 39,277 standard cells, 400 of them hold cells, with 4.7% SLVT cells and no DRC violation (run rel900b).
    * - V3
-     - Accepted. No stage is added, and the RTL is release 2.1's. Synthesis in run p900-1 gives release 2.1's 6,040 registers. The bench checks the four cycles from grant to header on every header, at 1.112 ns, which is the 1.111 ns period rounded by the simulator's 1 ps precision.
+     - Accepted. No stage is added, and the RTL is release 2.1's. Synthesis in run p900-1 gives release 2.1's 6,040 registers. The grade now takes the block's repaired RTL, which synthesis maps to 6,054 registers (run rel900b). The bench checks the four cycles from grant to header on every header, at 1.112 ns, which is the 1.111 ns period rounded by the simulator's 1 ps precision.
    * - V4
      - Accepted. The plan gives each class its loss as its share of the 94 ps: 52 ps for the enqueue inputs and the dequeue data outputs, 56 ps for telemetry, 47 ps for the scan ports and 33 ps for ``deq_grant`` and the dequeue status outputs. Run v1_21 bears each out to 0.1 ps on the class's worst end, except the worst ``deq_grant`` end at 1.205 ns, which lost less, for a cause not traced. Every class kept at least +68.4 ps of setup at SS and +7.7 ps of hold at FF there, and in run p900-1 at least +73.8 ps and +5.4 ps.
    * - V5
-     - Accepted. In run p900-power2 the Liberty gives a 256x128 memory 2.573 to 2.633 mW at 1.111 ns. The estimate scales to 3.5 x 1.205 / 1.111 = 3.796 mW, so 1.22 mW is added to each. The 256x64 memory (2.57 mW) and the register file (4.97 mW) exceed their scaled 2.17 mW and keep their Liberty figure. The block takes 69.0 mW, and the worst rail drops 1.086% (VSS).
+     - Accepted. In run p900-power2 the Liberty gives a 256x128 memory 2.573 to 2.633 mW at 1.111 ns. The estimate scales to 3.5 x 1.205 / 1.111 = 3.796 mW, so 1.22 mW is added to each. The 256x64 memory (2.57 mW) and the register file (4.97 mW) exceed their scaled 2.17 mW and keep their Liberty figure. The block takes 69.0 mW, and the worst rail drops 1.086% (VSS). On the layout of the repaired RTL it takes 69.83 mW, and VSS drops 0.898% (run rel900b).

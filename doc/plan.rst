@@ -1007,3 +1007,41 @@ grew 17.1% over synthesis (release 2.0 14.7%). Placed, the control logic
 spreads into the edge strips and the foot of the pin channels, and the
 cells inside the control area fill 34.2% of it at the end, against 34.8%
 on release 2.0's final layout by the same count.
+
+Layout of the repaired RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's current layout is built from the RTL that holds the repairs of
+the release 2.2 candidate, with the same settings but for hold, which is
+repaired to 10 ps at FF (``ECO_HOLD_MARGIN``). With 8.5 ps the sign-off read
+an enqueue input at +4.96 ps, about 4 ps under the flow, against the goal of
++5 ps (runs/900_repair.rst). Sign-off's figures on the current layout (run
+rel900b) are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fqs_900, repaired RTL (rel900b)
+   * - setup at SS
+     - +41.5 ps in func, capture and mbist (an age-matrix row into the link
+       memory's dequeue read address), +3,184.5 ps in shift
+   * - hold at FF
+     - +6.1 ps (a header bank's write data), +6.7 ps on the worst enqueue
+       input (``enq_hdr[445]``)
+   * - cells after synthesis, registers
+     - 33,086, 6,054
+   * - standard cells other than spares and taps
+     - 39,277 (38,269 function, 608 port delay cells, 400 hold)
+   * - SLVT share
+     - 4.7%
+   * - power at the virus, worst static IR drop
+     - 69.83 mW, 0.898% (VSS, 6.29 mV)
+   * - scan chains
+     - 32, longest 191
+   * - abstract
+     - release 2.0's LEF byte for byte
+
+The setup goal of +30 ps holds with 11.5 ps to spare, and the IR drop stays
+under the release goal of 1.19%. The worst setup end now lies on the link
+loop, where the first layout's lay in the pick.

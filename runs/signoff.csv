@@ -21,23 +21,28 @@ fqs,setup_slack_ns,0.06779
 fqs,synth_cells,32998
 fqs,timed_endpoints,57544
 fqs,wire_length_um,500438
-fqs_900,bench_cycles,17715
+fqs_900,bench_cycles,47311
 fqs_900,bench_dequeue_pct,100
+fqs_900,bench_dropped_arrivals,6239
 fqs_900,bench_enqueue_pct,100
-fqs_900,bench_eviction_pct,100
-fqs_900,bench_restricted_eviction_pct,5.1
+fqs_900,bench_eviction_pct,50.52
+fqs_900,bench_restricted_eviction_pct,0
 fqs_900,bench_restricted_window_evictions,1000
 fqs_900,bench_virus_end_ns,15369
 fqs_900,bench_virus_start_ns,2024.95
-fqs_900,cell_area_um2,5456.42
+fqs_900,cell_area_um2,5484.46
 fqs_900,core_area_um2,34357.5
 fqs_900,die_area_um2,35179.5
-fqs_900,hold_slack_ns,0.005365
+fqs_900,excepted_endpoints,9608
+fqs_900,exceptions,18
+fqs_900,hold_slack_ns,0.006131
+fqs_900,max_delays_ns,31.111
 fqs_900,period_ns,1.111
-fqs_900,power_mw,69.0375
-fqs_900,setup_slack_ns,0.071498
-fqs_900,synth_cells,33022
-fqs_900,wire_length_um,539174
+fqs_900,power_mw,69.8258
+fqs_900,setup_slack_ns,0.041461
+fqs_900,synth_cells,33086
+fqs_900,timed_endpoints,57546
+fqs_900,wire_length_um,530488
 fqs_eco,bench_cycles,17678
 fqs_eco,bench_dequeue_pct,100
 fqs_eco,bench_enqueue_pct,100

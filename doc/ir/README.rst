@@ -142,19 +142,18 @@ was changed for IR, so the derivative has no before and after maps.
 Speed grade fqs_900
 -------------------
 
-The speed grade's maps are the IR check of run record-900-3, the sign-off
-run of its layout rebuilt from a fresh clone, which passed that check before
-it was stopped in its timing audit. They were drawn on the same scale from
-that run's output::
+The speed grade's maps are the IR check of run rel900b, the whole sign-off
+run of its layout of the repaired RTL (runs/900_repair.rst). They were drawn
+on the same scale from that run's output::
 
    python3 scripts/ir_map.py --dir build/signoff/fqs_900/ir --rail VDD=0.7 VSS=0 \
-      --supply 0.7 --out 'doc/ir/{rail}_900.png' --run record-900-3 --scale 0 13 --peaks 4
+      --supply 0.7 --out 'doc/ir/{rail}_900.png' --run rel900b --scale 0 13 --peaks 4
 
-At the virus power of 1.111 ns the worst drop is 5.09 mV (0.73%) on VDD
-and 7.60 mV (1.09%) on VSS, at the top of the first pin channel, where
-release 2.0's VSS peak of 5.38 mV also lies; at 1.25 times the virus power
-that is 0.91% and 1.36%, against 3%. The grid, the bumps and the macro
-placement are release 2.0's, and nothing was changed for IR.
+At the virus power of 1.111 ns (69.83 mW) the worst drop is 5.15 mV
+(0.74%) on VDD, at the link memory's dequeue copy (64.6, 30.4), and 6.29 mV
+(0.90%) on VSS, in the first pin channel (41.4, 135.0). At 1.25 times the
+virus power that is 0.92% and 1.12%, against 3%. The grid, the bumps and
+the macro placement are release 2.0's, and nothing was changed for IR.
 
 .. list-table::
    :header-rows: 1

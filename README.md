@@ -48,12 +48,15 @@ at this size, and the release run is still to be made (Status). Its
 layout predates the repairs of the release 2.2 candidate, which its RTL in
 the tree now holds, and is redone with its own release.
 
-The speed grade `fqs_900` is release 2.1's block at 900 MHz (1.111 ns) in
-release 2.0's outline, with its pins and abstract, so that either grade
-takes the same place in the chip (doc/plan.rst, Speed grade fqs_900). It
-is not signed off yet, and release 4.0 has not been made: its sign-off has
-not been run to its end on the current layout (Status). Its layout, too,
-predates the repairs, which its RTL in the tree holds.
+The speed grade `fqs_900` is the block's repaired RTL at 900 MHz (1.111
+ns) in release 2.0's outline, with its pins and abstract, so that either
+grade takes the same place in the chip (doc/plan.rst, Speed grade
+fqs_900). Its layout is built from the repaired RTL. It is not signed off,
+and release 4.0 has not been made: every check of its last sign-off run
+passed but the goals, where the two goals of design review row F1 stand
+open as for the block, and the control-mutant goal stands open because
+the sign-off's proof of one harmless mutant stopped at its CPU limit
+(Status).
 
 ![placed layout](doc/layout.png)
 
@@ -361,69 +364,62 @@ strap change, so doc/ir has no before and after maps for it.
 
 ### fqs_900
 
-`fqs_900` is **not signed off yet**, and release 4.0 has not been made
-(there is no tag `v4.0`). It is release 2.1's RTL with no change of its
-own, synthesized and laid out for 1.111 ns with release 2.0's repair
-margins, gate inputs timed alone in the last stage and the chains ordered by
-clock net (runs/900_closure.rst). Its layout was rebuilt in a fresh clone
-of commit 7c96217 with an empty build folder and HOME, with views equal to
-views/900 byte for byte. Run record-900-2 (`signoff run
-signoff/fqs_900.toml --record` on it, three jobs beside the derivative's
-record) passed 24 checks and was stopped in its timing audit after 1 hour
-48 minutes; its mutants check caught 30 of 30 drawn mutants and 19 of 20
-control mutants, against the goals of 30 and 20. The survivor, control
-mutant 102, is `u_drr.active_all` stuck at 1 in the enable of age-matrix
-row 27's clock gate, the derivative's mutant 109 at 32 subqueues, and no
-test can catch it for the reason given above. Run record-900-3 (the same command with all
-cores, alone on the machine) passed the same 24 checks, left the same
-survivor, and was stopped after 1 hour 35 minutes, its timing audit still
-running in all four modes; the goal row stands in signoff/pending with a
-reason that starts with `tool:`, and the flow state's assertion stands in.
-Run mut-900 (`--only mutants` with signoff 1.6d on the repaired RTL in the
-tree) left the same survivor, its proof stopped at its CPU limit. Run
-mut23-900, the same command at commit 601049f on a later machine, proved
-control mutant 102 harmless in 16 s (30 of 30 and 20 of 20 control), so its
-goal row was taken out of signoff/pending; the goal is judged again in the
-speed grade's next whole sign-off run.
-Run record-900-4 (`--record --only bench,size,placement,routing,power,slack`)
-recorded the figures of those checks in runs/signoff.csv. A whole sign-off
-run of this layout and the release run are still to be made. Its first
-measurement, release 2.0's and 2.1's layouts timed at 1.111 ns, had read
--31.5 ps at SS (runs/900_first_measurement.rst).
+`fqs_900` is **not signed off**, and release 4.0 has not been made (there
+is no tag `v4.0`). It is the block's RTL in rtl/, which holds the repairs
+of the release 2.2 candidate, synthesized and laid out for 1.111 ns in
+release 2.0's outline with its pins and abstract, with release 2.0's repair
+margins but hold repaired to 10 ps at FF, gate inputs timed alone in the
+last stage and the chains ordered by clock net (doc/plan.rst, Speed grade
+fqs_900; runs/900_closure.rst, runs/900_repair.rst).
+
+`make 900-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`, run end to end
+in a fresh clone of commit 5edc6d2 with an empty HOME and build folder
+(run rel900b, 60 minutes), gave `SIGNOFF FAIL fqs_900 (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, record`.
+Every check passed but `goals`. Two goals miss for the cause of design
+review row F1, which the block shares, and signoff/pending lists them. The
+third, 19 of 20 control mutants, failed because the sign-off's proof of
+control mutant 102 stopped at its limit of 20 s of CPU time, with other
+runs sharing the machine. The same proof settled that mutant within the
+limit in runs mut23-900 and rel900 on the same RTL, and no test can catch
+it for the reason given for the derivative above. Its row is now in
+signoff/pending with a reason that starts with `tool:`, so the next whole
+run of the committed configuration reads the goals as open, not failed.
+All nine own checks passed. The layout was built from an empty build
+folder in that run, and its LEF and Liberty views equal views/900 byte for
+byte. The run before, rel900 at commit 7584021, had missed the hold goal by
+0.04 ps on an enqueue input, which the hold margin of 10 ps mended.
 
 ![placed layout of fqs_900](doc/layout_900.png)
 
 The picture, drawn by `make 900-picture` from the placed layout with its
-spare cells (the rebuilt layout drew the same file), shows the speed
-grade's block in release 2.0's outline and floorplan.
+spare cells, shows the speed grade's block in release 2.0's outline and
+floorplan.
 
-Figures are those of run record-900-4 and of the own checks on the rebuilt
-layout (run own-3.0-4.0), unless a row says otherwise.
+Figures are those of run rel900b and of its own checks unless a row says
+otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained enqueue, dequeue and eviction rates | 100% each, at 1.111 ns | 100%, 100%, 100% (the bench's clock at 1.112 ns, the simulator's 1 ps precision) | bench |
+| Sustained enqueue, dequeue and eviction rates | 100% each, at 1.111 ns | 100%, 100%; evictions per arrival **50.52%** in the lowest window and **6,239** dropped arrivals, both open as for the block (design review, F1) | bench (the bench's clock at 1.112 ns, the simulator's 1 ps precision) |
 | Grant to header | 4 cycles, every header | 4 cycles, checked on every header | every bench run |
-| No memory enabled while `scan_en` is 1 | every enable pin at 0 | 14 pins at 0 on all 446 `clk` edges of the flush; the `scan_hold` run passes in the bench | own (scan flush), bench |
-| Setup, every mode, SS | slack >= 0; goal +30 ps | +71.5 ps (func, capture and mbist, the pick loop into the deficit) | sign-off |
-| Hold, every mode, SS and FF | slack >= 0; goal +5.0 ps | +5.4 ps at FF, on `enq_hdr[81]` into its input register | sign-off |
-| Hold cells | at most 1% of the standard cells (415) | 150 | own (check_cells) |
-| Standard cells other than spare cells and taps | at most 41,577 | 39,446 (38,688 function, 608 delay-cell port buffers, 150 hold) | own (check_cells) |
-| Spare cells | 0.5 to 1%, every cell within 30 um of a group | 455 in 35 groups, largest distance 28.6 um | own (check_spares) |
-| Static IR drop at virus power | 2.4% per rail; release goal 1.19% | VDD 0.73% (5.09 mV), VSS 1.09% (7.60 mV); 0.91% and 1.36% at 1.25 times (run record-900-2) | sign-off; maps in doc/ir |
-| Power at the virus | recorded | 69.0 mW, with the 256x128 memories' adder of 1.22 mW each derived at 900 MHz | sign-off |
-| Memory BIST through the TAP, final netlist, at 1.111 ns | passes, and the fault run fails on each memory | passes in the gate-level runs of record-900-2 and record-900-3; the fault runs on each memory, which the `faults` check makes, have not reported on this layout | gate level |
-| SLVT share | at most 25% of cells | 7.1% | own |
-| Scan chains | at most 32, none over 400 flops | 32, longest 190 | own |
-| Scan shift and capture | flush passes; no unknown captured after the memory test, no preset | passes; none in 2,048 loads | own |
+| Setup, every mode, SS | slack >= 0; goal +30 ps | +41.5 ps (func, capture and mbist, an age-matrix row into the link memory's dequeue read address), shift +3184.5 ps | sign-off |
+| Hold, every mode, SS and FF | slack >= 0; goal +5.0 ps | +6.1 ps at FF (a header bank's write data), worst port `enq_hdr[445]` +6.7 ps; +16.8 ps at SS | sign-off |
+| Hold cells | at most 1% of the standard cells (415) | 400 | own (check_cells) |
+| Standard cells other than spare cells and taps | at most 41,577 | 39,277 (38,269 function, 608 delay-cell port buffers, 400 hold) | own (check_cells) |
+| Spare cells | 0.5 to 1%, every cell within 30 um of a group | 442 in 34 groups, largest distance 28.17 um | own (check_spares) |
+| Static IR drop at virus power | 2.4% per rail; release goal 1.19% | VDD 0.736% (5.15 mV), VSS 0.898% (6.29 mV) | sign-off; maps in doc/ir |
+| Power at the virus | recorded | 69.83 mW, with the 256x128 memories' adder of 1.22 mW each derived at 900 MHz | sign-off |
+| Clock tree | recorded | `clk` latency 212.0 ps at SS, skew 32.9 ps; port skew at most 20.6 ps (limit 55.6 ps); clock slew at most 27.7 ps | sign-off |
+| Memory BIST through the TAP, final netlist, at 1.111 ns | passes, and the fault run fails on each memory | passes at both netlists from four start states; the four faults of the `faults` check are each caught | sign-off (gatesim, faults) |
+| SLVT share | at most 25% of cells | 4.7% | own |
+| Scan chains | at most 32, none over 400 flops | 32, longest 191 | own |
+| Scan shift and capture | flush passes; no unknown captured after the memory test, no preset | passes | own |
 | No unknown control output after reset | none | none (3 seeds, four-state) | own |
-| Outline and abstract | release 2.0's; die area 35,170 to 35,190 um2 | 153.468 by 229.230 um (35,179 um2), LEF byte for byte release 2.0's | own (check_abstract), sign-off |
-| Control area | at most the floorplan's 60% ceiling | 58.5% planned; cells placed in the area fill 34.2% of it at the end (release 2.0: 34.8%) | floorplan report, runs/900_closure.rst |
-| Instances | recorded | 47,257 without fill (39,446 cells, 455 spare cells, 7,344 taps, 12 macros); 32,988 cells and 6,040 registers after synthesis | final layout, synthesis |
-| Clock tree | recorded | not read on this layout: the `clocks` check had not ended in either record run | sign-off |
+| Outline and abstract | release 2.0's; die area 35,170 to 35,190 um2 | 35,179 um2, LEF byte for byte release 2.0's | own (check_abstract), sign-off |
+| Instances | recorded | 33,086 cells after synthesis; 39,277 standard cells, 442 spare cells, 7,344 taps and 12 macros in the layout | synthesis, final layout |
 | Router and DRC violations | none | 0 router, 0 DRC | sign-off |
-| Coverage | 99.0% lines, 99.4% branches | the coverage check passed (record-900-2, record-900-3); the percentages, which a run prints at its end, were not reached | sign-off |
-| Mutants caught | 30 of 30 and 20 of 20 control | 30 of 30 and 20 of 20 control (run mut23-900, `--only mutants` on the repaired RTL; record-900-2, record-900-3 and mut-900 left control mutant 102 undecided) | sign-off |
+| Coverage | 99.0% lines, 99.4% branches | 99.09% lines, 99.48% branches | sign-off |
+| Mutants caught | 30 of 30 and 20 of 20 control | 30 of 30; **19 of 20** control, the proof of mutant 102 stopped at its CPU limit (20 of 20 in runs mut23-900 and rel900); open, tool row | sign-off |
 
 The three products side by side:
 
@@ -431,14 +427,14 @@ The three products side by side:
 |---|---|---|---|
 | Subqueues, clock | 32, 1.205 ns | 64, 1.205 ns | 32, 1.111 ns |
 | Die | 153.5 by 229.2 um (35,179 um2) | 167.7 by 250.6 um (42,025 um2) | 153.5 by 229.2 um (35,179 um2) |
-| Cells after synthesis, registers | 32,488, 6,040 | 57,774, 10,186 | 32,988, 6,040 |
-| Standard cells in the layout, hold cells | 38,122, 249 | 68,045, 75 | 39,446, 150 |
-| Setup SS, hold FF | +62.5 ps, +6.5 ps | +63.3 ps, +5.1 ps | +71.5 ps, +5.4 ps |
-| Power at the virus | 62.8 mW | 68.0 mW | 69.0 mW |
-| Worst IR drop | 0.77% (VSS) | 0.85% (VSS) | 1.09% (VSS) |
-| SLVT cells | 3.2% | 5.5% | 7.1% |
-| Longest scan chain | 190 | 324 | 190 |
-| Signed off | yes | no (mutant goals open) | no (whole sign-off not run) |
+| Cells after synthesis, registers | 32,488, 6,040 | 57,774, 10,186 | 33,086, 6,054 |
+| Standard cells in the layout, hold cells | 38,122, 249 | 68,045, 75 | 39,277, 400 |
+| Setup SS, hold FF | +62.5 ps, +6.5 ps | +63.3 ps, +5.1 ps | +41.5 ps, +6.1 ps |
+| Power at the virus | 62.8 mW | 68.0 mW | 69.8 mW |
+| Worst IR drop | 0.77% (VSS) | 0.85% (VSS) | 0.90% (VSS) |
+| SLVT cells | 3.2% | 5.5% | 4.7% |
+| Longest scan chain | 190 | 324 | 191 |
+| Signed off | yes | no (mutant goals open) | no (F1 goals and control mutant goal open) |
 
 ## Repository
 
