@@ -87,3 +87,9 @@ Not checked
 The proof of control mutant 102 was not run again alone on a quiet machine
 after rel900b. Hold at FF keeps +6.13 ps inside the block, 1.13 ps above the
 goal, and the chip's flat timing may read a few ps less.
+
+Continuous integration
+----------------------
+
+Run ci25, ``.ci/run`` in a fresh clone of commit a1cf432 with an empty HOME
+and a bare environment, passed 30 steps of 30 in 23 minutes.
