@@ -476,8 +476,10 @@ entering placement takes 21,792 um2: 7,620 um2 of synthesized cells, 739
 um2 of scan growth for 10,136 flops, 231 um2 of taps and 13,202 um2 of
 macros. At 53% and 3:2 that gives a core of 165.564 by 248.400 um and a die
 of 167.724 by 250.560 um (42,025 um2, 1.19 times release 2.0's). The
-sign-off goal on ``die_area_um2`` is 41,605 to 42,445 um2 (1%), and the
-floorplan check holds the same range.
+netlist of the repaired RTL sizes a core of 165.402 by 248.130 um and a die
+of 167.562 by 250.290 um (41,939 um2) by the same rule. The sign-off goal on
+``die_area_um2`` is 41,605 to 42,445 um2 (1%), and the floorplan check
+holds the same range.
 
 The pool cluster keeps its five columns, its 16 um pin channels and its
 place at the top of the core, centred in the wider die, so each edge strip
@@ -515,8 +517,8 @@ abstract. The west and east pins keep their distance from the top edge, so
 they still face the cluster, and the south pins keep their distance from the
 die's vertical centre line. Shifts are rounded to whole steps of 0.192 um, a
 multiple of the M4 to M7 track pitches, so every pin stays on its tracks.
-The west and east pins move up by 21.312 um and the south pins east by
-7.104 um.
+On the die of the repaired RTL the west and east pins move up by 21.120 um
+(21.312 um on the first netlist's die) and the south pins east by 7.104 um.
 
 Power and clock
 ~~~~~~~~~~~~~~~
