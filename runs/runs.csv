@@ -85,3 +85,5 @@ sq64-slack3,views,sign-off extraction,66.0,0.0,7.3,,,,,sq64_repaired_layout.rst
 rel900,views,sign-off extraction,41.5,0.0,5.0,,0,0,,900_repair.rst
 rel900b,views,sign-off extraction,41.5,0.0,6.1,,0,0,,900_repair.rst
 ci25,none,none,,,,,,,,900_repair.rst
+relsq64,signoff,sign-off extraction,,,,,,,,sq64_repaired_layout.rst
+relsq64p,views,sign-off extraction,66.0,0.0,7.3,,0,0,,sq64_repaired_layout.rst

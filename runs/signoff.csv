@@ -64,24 +64,25 @@ fqs_eco,setup_slack_ns,0.062546
 fqs_eco,synth_cells,33133
 fqs_eco,timed_endpoints,57436
 fqs_eco,wire_length_um,503205
-fqs_sq64,bench_cycles,17678
+fqs_sq64,bench_cycles,47180
 fqs_sq64,bench_dequeue_pct,100
+fqs_sq64,bench_dropped_arrivals,6205
 fqs_sq64,bench_enqueue_pct,100
-fqs_sq64,bench_eviction_pct,100
-fqs_sq64,bench_restricted_eviction_pct,0.9
+fqs_sq64,bench_eviction_pct,53.79
+fqs_sq64,bench_restricted_eviction_pct,0
 fqs_sq64,bench_restricted_window_evictions,1000
 fqs_sq64,bench_virus_end_ns,16650
 fqs_sq64,bench_virus_start_ns,2178.04
-fqs_sq64,cell_area_um2,9398.3
-fqs_sq64,core_area_um2,41126.1
-fqs_sq64,die_area_um2,42024.9
+fqs_sq64,cell_area_um2,9417.66
+fqs_sq64,core_area_um2,41041.2
+fqs_sq64,die_area_um2,41939.1
 fqs_sq64,excepted_endpoints,11212
 fqs_sq64,exceptions,18
-fqs_sq64,hold_slack_ns,0.005148
+fqs_sq64,hold_slack_ns,0.007324
 fqs_sq64,max_delays_ns,31.205
 fqs_sq64,period_ns,1.205
-fqs_sq64,power_mw,68.0062
-fqs_sq64,setup_slack_ns,0.063252
-fqs_sq64,synth_cells,57762
+fqs_sq64,power_mw,68.228
+fqs_sq64,setup_slack_ns,0.065951
+fqs_sq64,synth_cells,56663
 fqs_sq64,timed_endpoints,90856
-fqs_sq64,wire_length_um,858308
+fqs_sq64,wire_length_um,850709

@@ -129,5 +129,67 @@ are from ``signoff run signoff/fqs_sq64.toml --only slack,electrical -j 4``
 Sign-off's worst setup end is ``u_drr.pq_slot[2][4]`` and its worst hold
 end the enqueue port ``enq_hdr[18]``. The block and the speed grade keep
 both settings off and rebuilt to the same final DEF (910a1a16... and
-06896c63...). A full sign-off of the derivative was not run, nor were its
-own checks other than check-cells and check-slvt.
+06896c63...). The sign-off runs below followed.
+
+Sign-off runs
+-------------
+
+Run relsq64, ``make sq64-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` in a
+fresh clone of commit 154a36a with an empty HOME and build folder, built the
+layout again (final DEF 67d6ea7d..., views equal to views/sq64 byte for
+byte) and passed the 24 checks that it finished. Its mutants check left the
+same three survivors as before (28 of 30, 19 of 20 control). Its timing
+audit ran two modes at a time, single-threaded, and after two hours the
+func and shift modes had not ended, and capture and mbist had not started.
+For fqs_900 each mode took about 20 minutes. The run was stopped before the
+work landed, so ``sdc``, ``constrained``, ``exceptions``, ``clocks``,
+``goals``, ``faults`` and ``record`` did not report.
+
+Run relsq64p, ``signoff run signoff/fqs_sq64.toml --record --only`` every
+check but the timing audit and ``mutants`` (``-j 6``), in a fresh clone of
+commit 2cc38d6, whose layout inputs are those of 154a36a, passed its 24
+checks in 38 minutes, ``faults`` among them, and wrote runs/signoff.csv.
+All eight own checks passed on its layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - previous layout (record-sq64-4)
+     - layout of the repaired RTL (relsq64p)
+   * - setup at SS
+     - +63.3 ps
+     - +66.0 ps (``deq_grant`` into ``u_drr.pq_slot[2][4]``)
+   * - hold at FF
+     - +5.1 ps
+     - +7.3 ps (``enq_hdr[18]``)
+   * - power at the virus, leakage at TT
+     - 68.0 mW, 1.65 mW
+     - 68.2 mW, 1.66 mW
+   * - IR drop, VDD and VSS
+     - 0.69%, 0.85%
+     - 0.67%, 0.79%
+   * - die
+     - 167.724 by 250.560 um
+     - 167.562 by 250.290 um
+   * - cells after synthesis, registers
+     - 57,762, 10,186
+     - 56,663, 10,232
+   * - standard cells, hold cells
+     - 68,045, 75
+     - 67,473, 104
+   * - SLVT share
+     - 5.5%
+     - 7.0%
+   * - spare cells
+     - 533 in 41 groups
+     - 546 in 42 groups
+   * - longest scan chain
+     - 324
+     - 325
+   * - evictions per arrival, dropped arrivals
+     - 100%, not counted
+     - 53.79%, 6,205
+
+The bench of the repaired RTL counts dropped arrivals and runs the cases of
+design review row F1, so the last row compares two different benches.

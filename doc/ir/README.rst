@@ -110,20 +110,19 @@ channel from x 28 to 48 um and y 212 to 230 um.
 Derivative fqs_sq64
 -------------------
 
-The derivative's maps are the IR check of run record-sq64-3, the sign-off
-run of its current layout (with the leakage recovery of
-runs/sq64_leakage.rst), which passed that check before it was stopped in
-its timing audit. They were drawn on the same scale from that run's output::
+The derivative's maps are the IR check of run relsq64p, the sign-off run of
+its layout of the repaired RTL without the timing audit
+(runs/sq64_repaired_layout.rst). They were drawn on the same scale from
+that run's output::
 
    python3 scripts/ir_map.py --dir build/signoff/fqs_sq64/ir --rail VDD=0.7 VSS=0 \
-      --supply 0.7 --out 'doc/ir/{rail}_sq64.png' --run record-sq64-3 --scale 0 13 --peaks 4
+      --supply 0.7 --out 'doc/ir/{rail}_sq64.png' --run relsq64p --scale 0 13 --peaks 4
 
-At 68.0 mW the worst drop is 4.83 mV (0.69%) on VDD, at the east strip
-beside the descriptor column (152.0, 160.7), and 5.94 mV (0.85%) on VSS,
-at the top of the first pin channel (48.5, 248.9), where release 2.0's VSS
-peak also lies. At 1.25 times the virus power that is 0.86% and 1.06%,
-against 3%. The first record, record-sq64, had read 4.81 mV and 5.83 mV at
-68.4 mW on the layout before the recovery. The grid, the bump rule and the strap pitches are release
+At 68.2 mW the worst drop is 4.70 mV (0.67%) on VDD, at the east strip
+beside the descriptor column (152.3, 167.1), and 5.54 mV (0.79%) on VSS, at
+the top of the first pin channel (48.3, 248.9), where release 2.0's VSS
+peak also lies. At 1.25 times the virus power that is 0.84% and 0.99%,
+against 3%. The grid, the bump rule and the strap pitches are release
 2.0's, laid on the derivative's outline, and no strap, via or clock buffer
 was changed for IR, so the derivative has no before and after maps.
 

@@ -38,15 +38,14 @@ bank, which no rule inside the two single-port banks avoids (Design review,
 F1), and the goals on evictions and dropped arrivals stand open (Status).
 
 The derivative `fqs_sq64` is the same block with the requirements' own
-count of 64 subqueues, in an outline of its own (167.7 by 250.6 um), with
-release 2.1's memory gating in its RTL and identification values of its
-own (doc/plan.rst, Derivative fqs_sq64; doc/integration.rst). It is not
-signed off, and release 3.0 has not been made: every check that its
-sign-off finished on the current layout passed, the mutant goals stay open
-because the sign-off's own proof does not finish on some harmless mutants
-at this size, and the release run is still to be made (Status). Its
-layout predates the repairs of the release 2.2 candidate, which its RTL in
-the tree now holds, and is redone with its own release.
+count of 64 subqueues, in an outline of its own (167.6 by 250.3 um), with
+identification values of its own (doc/plan.rst, Derivative fqs_sq64;
+doc/integration.rst). Its layout is built from the repaired RTL. It is not
+signed off, and release 3.0 has not been made: every check that its last
+sign-off runs finished passed, the goals of design review row F1 stand open
+as for the block, the mutant goals stay open because the sign-off's own
+proof does not finish on some harmless mutants at this size, and the
+sign-off's timing audit has not ended on this layout (Status).
 
 The speed grade `fqs_900` is the block's repaired RTL at 900 MHz (1.111
 ns) in release 2.0's outline, with its pins and abstract, so that either
@@ -270,48 +269,39 @@ free, and the TAP's updates take the falling edge of `tck`.
 ### fqs_sq64
 
 `fqs_sq64` is **not signed off**, and release 3.0 has not been made (there
-is no tag `v3.0`). Its previous layout, with the leakage recovery of
-runs/sq64_leakage.rst, was rebuilt in a fresh clone of commit 7c96217 with
-an empty build folder and HOME, and its LEF and Liberty views equal
-views/sq64 byte for byte. Run record-sq64-3 (`signoff run
-signoff/fqs_sq64.toml --record` on that layout) passed 23 checks, the lock
-compared and the committed views rebuilt among them, and was stopped after
-3 hours 20 minutes, while the timing audit of its constraint checks (`sdc`,
-`constrained`, `exceptions`, `clocks`) had not ended in any mode; `routing`,
-`goals`, `faults` and `record` had not reported. Its mutants check caught
-28 of 30 drawn mutants and 19 of 20 control mutants against the goals of 30
-and 20. The survivors are mutants 11 and 29, as in the first record, and
-control mutant 109, `u_drr.active_all` stuck at 1 in the enable of
-age-matrix row 27's clock gate. Each of the three holds a clock gate open
-whose registers then reload their own values: no subqueue at or above the
-gate's index is in the early enable set, and neither a wrap of the age
-counter nor `active_all` is on, so no test can catch them. The sign-off's
-proof of such a mutant runs under a fixed limit of CPU time and did not
-finish on these; the first record had caught all 20 control mutants.
-The goal rows stand in signoff/pending with a reason that starts with
-`tool:`, and what stands in for the proofs is the flow state's assertion
-that every subqueue that changes in a step is in that set, which every bench
-run checks in every cycle. Mutant 28 of the first record was a real fault
-that the bench missed, and a directed test now catches it
-(runs/sq64_mutant28.rst). Run mut-sq64 (`--only mutants` with signoff
-1.6d on the RTL in the tree, which holds the repairs) left the same three
-survivors, numbered 11, 28 and 109 in its draw, each proof stopped at its
-CPU limit, and so did runs mut23-sq64 and mut24-sq64, the same command at
-commits 601049f and 16f441a (runs/repair_2.2.rst). Run record-sq64-4 (`--record --only
-bench,size,placement,routing,power,slack`) renewed the figures of those
-checks in runs/signoff.csv: setup at SS +63.3 ps, hold at FF +5.1 ps and
-68.0 mW at the virus, as the partial runs of the earlier build had read. A whole sign-off run of this layout
-and the release run are still to be made. Release 2.1 stays the delivered
-830 MHz layout.
+is no tag `v3.0`). Its layout is built from the RTL in the tree, which holds
+the repairs of the release 2.2 candidate, with leakage recovery on the
+routed layout (runs/sq64_leakage.rst) and hold repair at FF kept off the
+nets that are short of setup at SS (runs/sq64_repaired_layout.rst).
 
-The layout was then built again from the repaired RTL (run sq64-keep,
-runs/sq64_repaired_layout.rst), and views/sq64 and the picture below are of
-it. Its die is 167.562 by 250.290 um (41,939 um2). The flow's last stage
-reads +60.0 ps of setup at SS, and a partial sign-off (run sq64-slack3,
-`--only slack,electrical`) read +66.0 ps of setup at SS and +7.3 ps of hold
-at FF in every mode. It holds 104 hold cells, 67,473 standard cells and 7.0%
-SLVT cells. No whole sign-off run of it has been made, so the table below
-gives the figures of the previous layout.
+Two runs were made in fresh clones with an empty HOME and build folder,
+each of which built the layout with views equal to views/sq64 byte for
+byte. Run relsq64 (`make sq64-signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=6` at commit 154a36a) passed every check that it finished, 24
+of them, `mutants` among them with the survivors below. Its timing audit
+behind `sdc`, `constrained`, `exceptions` and `clocks` had run for more
+than two hours in func and shift without ending, and capture and mbist
+had not started, when the run was stopped before this commit landed; `goals`, `faults`
+and `record` had not reported. Run relsq64p (`signoff run
+signoff/fqs_sq64.toml --record` with every check but the timing audit and
+`mutants`, at commit 2cc38d6, whose layout inputs are 154a36a's) passed its
+24 checks, `faults` among them, and recorded its figures in
+runs/signoff.csv, and the eight own checks passed on its layout.
+
+The mutants check caught 28 of 30 drawn mutants and 19 of 20 control
+mutants, against the goals of 30 and 20. The survivors, mutants 11 and 28
+and control mutant 109, each hold a clock gate open whose registers then
+reload their own values: no subqueue at or above the gate's index is in the
+early enable set, and neither a wrap of the age counter nor `active_all` is
+on, so no test can catch them. The sign-off's proof of such a mutant runs
+under a fixed limit of CPU time and did not finish on these, as in every
+run since record-sq64-2 (runs mut-sq64, mut23-sq64 and mut24-sq64 among
+them). The goal rows stand in signoff/pending with a reason that starts
+with `tool:`, and what stands in for the proofs is the flow state's
+assertion that every subqueue that changes in a step is in that set, which
+every bench run checks in every cycle. Mutant 28 of the first record was a
+real fault that the bench missed, and a directed test now catches it
+(runs/sq64_mutant28.rst).
 
 ![placed layout of fqs_sq64](doc/layout_sq64.png)
 
@@ -320,47 +310,41 @@ the same plan as release 2.0's: the pool cluster in its five columns at the
 top, centred in the wider die, the link memories in the larger control area
 below it, and the pins on the same edges in the same order.
 
-Figures are those of run record-sq64-4, of the partial runs sq64-slack2 and
-sq64-ir2 on the same layout before the machine was reset, and of the own
-checks on the rebuilt layout (run own-3.0-4.0, in the clone of commit
-7c96217), unless a row says otherwise.
+Figures are those of run relsq64p and of its own checks unless a row says
+otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained enqueue, dequeue and eviction rates | 100% each | 100%, 100%, 100% | bench |
+| Sustained enqueue and dequeue rates | 100% each | 100%, 100% | bench, virus window |
+| Evictions per arrival at the threshold, lowest window | 100% | **53.79%**, open as for the block (design review, F1) | bench |
+| Dropped arrivals | none | **6,205** in the workload run, 44 of them in case F at the default threshold; open as for the block (design review, F1) | bench |
 | Grant to header | at most 5 cycles | 4 cycles, checked on every header | every bench run |
-| No memory enabled while `scan_en` is 1 | every enable pin at 0 | 14 pins at 0 on all 580 `clk` edges of the flush; at 0 through the `scan_hold` run | own (scan flush), bench and gate level |
-| Setup, every mode, SS | slack >= 0; goal +50 ps | +63.3 ps (func, capture, mbist, on `deq_grant` into the pick queue), shift +3141.5 ps; pick loop +71.5 ps | sign-off |
-| Hold, every mode, SS and FF | slack >= 0; goal +5.0 ps | +5.1 ps at FF (a scan hop in the age matrix), +20.6 ps at SS; pool write data into a 256x128 memory +6.5 ps at FF, an estimate, since the memory's view is typical only | sign-off |
-| Hold cells | at most 1% of the standard cells (690) | 75 | own (check_cells) |
-| Standard cells other than spare cells and taps | at most 20% over synthesis (69,329) | 68,045 (67,361 function, 609 delay-cell port buffers, 75 hold) | own (check_cells) |
-| Spare cells | 0.5 to 1%, every cell within 30 um of a group | 533 in 41 groups (0.78%), largest distance 27.1 um | own (check_spares) |
-| Static IR drop at virus power | 2.4% per rail; release goal 0.95% | VDD 0.69% (4.83 mV), VSS 0.85% (5.94 mV); 0.86% and 1.06% at 1.25 times | sign-off; maps in doc/ir |
-| Power at the virus | recorded | 68.0 mW, 42.2 mW of it in the memories (record-sq64: 68.4 mW) | sign-off |
-| Leakage | recorded | 1.65 mW at TT (record-sq64: 1.80 mW); 2.15 mW at SS in the flow (2.98 mW) | sign-off, flow |
-| Memory BIST through the TAP, final netlist | passes, and the fault run fails on each memory | passes; the fault runs fail as required | gate level, faults |
-| SLVT share | at most 12% of cells (the requirements allow 25%) | 5.5% (record-sq64: 21.7%) | own |
-| Scan chains | at most 32, none over 400 flops | 32, longest 324 | own |
-| Scan shift and capture | flush passes; no unknown captured after the memory test, no preset | passes; none in 2,048 loads | own |
+| No memory enabled while `scan_en` is 1 | every enable pin at 0 | the flush and the `scan_hold` run pass | own (scan flush), bench and gate level |
+| Setup, every mode, SS | slack >= 0; goal +50 ps | +66.0 ps (func, capture and mbist, `deq_grant` into the pick queue), shift +3144.2 ps | sign-off |
+| Hold, every mode, SS and FF | slack >= 0; goal +5.0 ps | +7.3 ps at FF (`enq_hdr[18]` into its input register), +24.1 ps at SS | sign-off |
+| Hold cells | at most 1% of the standard cells (690) | 104 | own (check_cells) |
+| Standard cells other than spare cells and taps | at most 20% over synthesis (69,329) | 67,473 (66,761 function, 608 delay-cell port buffers, 104 hold) | own (check_cells) |
+| Spare cells | 0.5 to 1%, every cell within 30 um of a group | 546 in 42 groups (0.81%), largest distance 28.46 um | own (check_spares) |
+| Static IR drop at virus power | 2.4% per rail; release goal 0.95% | VDD 0.67% (4.70 mV), VSS 0.79% (5.54 mV) | sign-off; maps in doc/ir |
+| Power at the virus | recorded | 68.2 mW, 42.6 mW of it in the memories; leakage 1.66 mW at TT | sign-off |
+| Memory BIST through the TAP, final netlist | passes, and the fault run fails on each memory | passes at both netlists from four start states; the five faults of the `faults` check are each caught | sign-off (gatesim, faults) |
+| SLVT share | at most 12% of cells (the requirements allow 25%) | 7.0% | own |
+| Scan chains | at most 32, none over 400 flops | 32, longest 325 | own |
+| Scan shift and capture | flush passes; no unknown captured after the memory test, no preset | passes | own |
 | No unknown control output after reset | none | none (3 seeds, four-state) | own |
-| Outline | 3:2 at 53% of the netlist entering placement; die area 41,605 to 42,445 um2 | 53.0% planned; 167.724 by 250.560 um, 42,025 um2 | flow/floorplan.tcl, sign-off |
-| Instances | recorded | 76,329 without fill (68,045 cells, 533 spare cells, 7,739 taps, 12 macros); 57,774 cells and 10,186 registers after synthesis | final layout, synthesis |
-| Clock tree | recorded | not read on this layout: the `clocks` check of run record-sq64-3 had not ended | sign-off |
+| Outline | 3:2 at 53% of the netlist entering placement; die area 41,605 to 42,445 um2 | 53.0% planned; 167.562 by 250.290 um, 41,939 um2 | flow/floorplan.tcl, sign-off |
+| Instances | recorded | 56,663 cells and 10,232 registers after synthesis; 67,473 standard cells, 546 spare cells, 7,734 taps and 12 macros in the layout | synthesis, final layout |
+| Clock tree | recorded | not read on this layout: the `clocks` check is part of the timing audit, which has not ended | sign-off |
 | Router and DRC violations | none | 0 router, 0 DRC | sign-off |
-| Coverage | 99.0% lines, 99.4% branches | the coverage check passed (record-sq64-3) with two points left, an `elsif` of the flow state and a `default` of the memory test; the percentages, which a run prints at its end, were not reached | sign-off |
-| Mutants caught | goal 30 of 30 and 20 of 20 control | 28 of 30 and 19 of 20 control (open, tool; run record-sq64-3, and run mut-sq64 with signoff 1.6d on the repaired RTL) | sign-off |
+| Coverage | 99.0% lines, 99.4% branches | 99.09% lines, 99.48% branches | sign-off |
+| Mutants caught | goal 30 of 30 and 20 of 20 control | 28 of 30 and 19 of 20 control (open, tool; run relsq64) | sign-off |
 
-Known weaknesses of the derivative: besides the open mutant goals, the
-sign-off's timing audit did not end within about 2 hours 45 minutes in any
-mode on this layout, so `sdc`, `constrained`, `exceptions`, `clocks`,
-`routing`'s whole-run result, `faults`, `goals` and `record` have not
-reported on it in a whole run (record-sq64-4 passed `routing` alone). The
-mutants check's proof runs under a fixed limit of CPU time: the first
-record counted 20 of 20 control mutants and record-sq64-3, with other runs
-beside it, 19 of 20, so the count can differ between runs. Hold at FF keeps +5.1 ps on a scan
-hop. The flow reads setup at SS 3 ps below
-sign-off on this layout (+60.0 against +63.3 ps). The IR drop needed no
-strap change, so doc/ir has no before and after maps for it.
+Known weaknesses of the derivative: besides the open goals, the sign-off's
+timing audit has not ended on any layout of the derivative, so `sdc`,
+`constrained`, `exceptions`, `clocks`, `goals` and `record` have not
+reported in a whole run. Hold at FF keeps +7.3 ps on an enqueue input. The
+flow reads setup at SS 6 ps below sign-off on this layout (+60.0 against
++66.0 ps).
 
 ### fqs_900
 
@@ -426,15 +410,15 @@ The three products side by side:
 | Figure | fqs (2.1) | fqs_sq64 (3.0 candidate) | fqs_900 (4.0 candidate) |
 |---|---|---|---|
 | Subqueues, clock | 32, 1.205 ns | 64, 1.205 ns | 32, 1.111 ns |
-| Die | 153.5 by 229.2 um (35,179 um2) | 167.7 by 250.6 um (42,025 um2) | 153.5 by 229.2 um (35,179 um2) |
-| Cells after synthesis, registers | 32,488, 6,040 | 57,774, 10,186 | 33,086, 6,054 |
-| Standard cells in the layout, hold cells | 38,122, 249 | 68,045, 75 | 39,277, 400 |
-| Setup SS, hold FF | +62.5 ps, +6.5 ps | +63.3 ps, +5.1 ps | +41.5 ps, +6.1 ps |
-| Power at the virus | 62.8 mW | 68.0 mW | 69.8 mW |
-| Worst IR drop | 0.77% (VSS) | 0.85% (VSS) | 0.90% (VSS) |
-| SLVT cells | 3.2% | 5.5% | 4.7% |
-| Longest scan chain | 190 | 324 | 191 |
-| Signed off | yes | no (mutant goals open) | no (F1 goals and control mutant goal open) |
+| Die | 153.5 by 229.2 um (35,179 um2) | 167.6 by 250.3 um (41,939 um2) | 153.5 by 229.2 um (35,179 um2) |
+| Cells after synthesis, registers | 32,488, 6,040 | 56,663, 10,232 | 33,086, 6,054 |
+| Standard cells in the layout, hold cells | 38,122, 249 | 67,473, 104 | 39,277, 400 |
+| Setup SS, hold FF | +62.5 ps, +6.5 ps | +66.0 ps, +7.3 ps | +41.5 ps, +6.1 ps |
+| Power at the virus | 62.8 mW | 68.2 mW | 69.8 mW |
+| Worst IR drop | 0.77% (VSS) | 0.79% (VSS) | 0.90% (VSS) |
+| SLVT cells | 3.2% | 7.0% | 4.7% |
+| Longest scan chain | 190 | 325 | 191 |
+| Signed off | yes | no (F1 and mutant goals open, timing audit unfinished) | no (F1 goals and control mutant goal open) |
 
 ## Repository
 
