@@ -7,8 +7,8 @@ abstract, so that the chip can take either grade in the same place. Its RTL
 is the block's, with the repairs of the release 2.2 candidate, and its port
 budgets are the same shares of the period. It is not signed off, and the
 release is not made: no tag is set. Its last whole sign-off run passed
-every check but the goals, where the goals of design review row F1 and the
-control mutant goal stand open.
+every check but the goals, where the goals of design review row F1 stand
+open as for ``fqs``.
 
 Changes against release 2.1
 ---------------------------
@@ -43,7 +43,7 @@ V1).
 Figures
 -------
 
-Figures of fqs_900 are those of run rel900b (runs/900_repair.rst) and of
+Figures of fqs_900 are those of run rel900c (runs/900_repair.rst) and of
 its own checks. Release 2.1's are those of run record-2.1.
 
 .. list-table::
@@ -84,25 +84,25 @@ its own checks. Release 2.1's are those of run record-2.1.
      - 32, 191
    * - Mutants caught
      - 30 of 30, 20 of 20
-     - 30 of 30, 19 of 20 (goal 20 of 20 open, tool)
+     - 30 of 30, 20 of 20 (19 of 20 in run rel900b)
 
 Release run
 -----------
 
-Not made. Run rel900b, ``make 900-signoff SIGNOFF_FLAGS=--record`` in a
-fresh clone of commit 5edc6d2, built the layout from an empty build folder,
-with views equal to views/900 byte for byte, and gave ``SIGNOFF FAIL`` on
-the goals alone.
+Not made. Run rel900c, ``make 900-signoff SIGNOFF_FLAGS=--record`` in a
+fresh clone of commit 04d2600, built the layout from an empty build folder,
+with views equal to views/900 byte for byte, and gave ``SIGNOFF OPEN`` with
+only the goals of row F1 open.
 
 Open
 ----
 
 * The goals on evictions and dropped arrivals, for the cause of design
   review row F1, as for the block.
-* The control mutant goal. The sign-off's proof of control mutant 102,
-  which holds age-matrix row 27's clock gate open and which no test can
-  catch, stopped at its CPU limit in run rel900b and settled within it in
-  runs mut23-900 and rel900 (signoff/pending).
+* The sign-off's proof of control mutant 102, which holds age-matrix row
+  27's clock gate open and which no test can catch, runs close to its CPU
+  limit: it settled within it in runs rel900 and rel900c and stopped at it
+  in run rel900b, which then failed the control mutant goal.
 * Hold at FF is +6.7 ps on the worst enqueue input, about 1 ps less than
   release 2.1's margin at the enqueue ports, which the chip's timing of
   those ports must allow for (doc/integration.rst).

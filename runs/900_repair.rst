@@ -50,7 +50,7 @@ Control mutant 102 survived because its proof stopped at its limit of 20 s
 of CPU time with an empty log. The proof had settled it in 16 s in run
 mut23-900 and within the limit in run rel900, on the same RTL. The goal row
 went back into signoff/pending with a reason that starts with ``tool:``.
-All nine own checks passed. runs/signoff.csv holds this run's figures.
+All nine own checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -81,12 +81,26 @@ All nine own checks passed. runs/signoff.csv holds this run's figures.
      - 20 of 20
      - 19 of 20, proof stopped at its CPU limit
 
+Run rel900c
+-----------
+
+Run rel900c, the same command at commit 04d2600 beside the derivative's
+timing audit, built the same final DEF (06896c63...) with views equal to
+views/900 and gave ``SIGNOFF OPEN fqs_900 (not signed off): 29 passed;
+open: goals``, with only the two goals of row F1 open. Its proof settled
+control mutant 102 (30 of 30 and 20 of 20 control), and the goals check
+noted that nothing failed under the pending row of that goal, so the row
+was taken out of signoff/pending again. Every figure that it recorded in
+runs/signoff.csv equals rel900b's. All nine own checks passed.
+
 Not checked
 -----------
 
-The proof of control mutant 102 was not run again alone on a quiet machine
-after rel900b. Hold at FF keeps +6.13 ps inside the block, 1.13 ps above the
-goal, and the chip's flat timing may read a few ps less.
+The time that the proof of control mutant 102 takes was not measured; it
+settles within the limit in some runs and not in others, so the control
+mutant goal can fail in a run on a loaded machine. Hold at FF keeps +6.13 ps
+inside the block, 1.13 ps above the goal, and the chip's flat timing may
+read a few ps less.
 
 Continuous integration
 ----------------------

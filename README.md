@@ -53,9 +53,7 @@ grade takes the same place in the chip (doc/plan.rst, Speed grade
 fqs_900). Its layout is built from the repaired RTL. It is not signed off,
 and release 4.0 has not been made: every check of its last sign-off run
 passed but the goals, where the two goals of design review row F1 stand
-open as for the block, and the control-mutant goal stands open because
-the sign-off's proof of one harmless mutant stopped at its CPU limit
-(Status).
+open as for the block (Status).
 
 ![placed layout](doc/layout.png)
 
@@ -357,21 +355,21 @@ last stage and the chains ordered by clock net (doc/plan.rst, Speed grade
 fqs_900; runs/900_closure.rst, runs/900_repair.rst).
 
 `make 900-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`, run end to end
-in a fresh clone of commit 5edc6d2 with an empty HOME and build folder
-(run rel900b, 60 minutes), gave `SIGNOFF FAIL fqs_900 (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, record`.
-Every check passed but `goals`. Two goals miss for the cause of design
-review row F1, which the block shares, and signoff/pending lists them. The
-third, 19 of 20 control mutants, failed because the sign-off's proof of
-control mutant 102 stopped at its limit of 20 s of CPU time, with other
-runs sharing the machine. The same proof settled that mutant within the
-limit in runs mut23-900 and rel900 on the same RTL, and no test can catch
-it for the reason given for the derivative above. Its row is now in
-signoff/pending with a reason that starts with `tool:`, so the next whole
-run of the committed configuration reads the goals as open, not failed.
-All nine own checks passed. The layout was built from an empty build
-folder in that run, and its LEF and Liberty views equal views/900 byte for
-byte. The run before, rel900 at commit 7584021, had missed the hold goal by
-0.04 ps on an enqueue input, which the hold margin of 10 ps mended.
+in a fresh clone of commit 04d2600 with an empty HOME and build folder
+(run rel900c, 66 minutes), gave `SIGNOFF OPEN fqs_900 (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record`.
+Every check passed but `goals`, where the eviction figure and the dropped
+arrivals miss their goals for the cause of design review row F1, which the
+block shares, and signoff/pending lists both. All nine own checks passed.
+The layout was built from an empty build folder in that run, with the same
+final DEF as in run rel900b at commit 5edc6d2 (06896c63...) and LEF and
+Liberty views equal to views/900 byte for byte. The sign-off's proof of
+control mutant 102 runs close to its limit of 20 s of CPU time: rel900c
+settled it (20 of 20 control mutants), while rel900b, with other runs
+sharing the machine, stopped it at the limit and failed the goal with 19 of
+20, so a later run can read that goal either way. No test can catch that
+mutant, for the reason given for the derivative above. The run before,
+rel900 at commit 7584021, had missed the hold goal by 0.04 ps on an enqueue
+input, which the hold margin of 10 ps mended.
 
 ![placed layout of fqs_900](doc/layout_900.png)
 
@@ -379,8 +377,8 @@ The picture, drawn by `make 900-picture` from the placed layout with its
 spare cells, shows the speed grade's block in release 2.0's outline and
 floorplan.
 
-Figures are those of run rel900b and of its own checks unless a row says
-otherwise.
+Figures are those of run rel900c and of its own checks unless a row says
+otherwise; run rel900b read the same figures but for the control mutants.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -403,7 +401,7 @@ otherwise.
 | Instances | recorded | 33,086 cells after synthesis; 39,277 standard cells, 442 spare cells, 7,344 taps and 12 macros in the layout | synthesis, final layout |
 | Router and DRC violations | none | 0 router, 0 DRC | sign-off |
 | Coverage | 99.0% lines, 99.4% branches | 99.09% lines, 99.48% branches | sign-off |
-| Mutants caught | 30 of 30 and 20 of 20 control | 30 of 30; **19 of 20** control, the proof of mutant 102 stopped at its CPU limit (20 of 20 in runs mut23-900 and rel900); open, tool row | sign-off |
+| Mutants caught | 30 of 30 and 20 of 20 control | 30 of 30 and 20 of 20 control (19 of 20 in run rel900b, where the proof of control mutant 102 stopped at its CPU limit) | sign-off |
 
 The three products side by side:
 
@@ -418,7 +416,7 @@ The three products side by side:
 | Worst IR drop | 0.77% (VSS) | 0.79% (VSS) | 0.90% (VSS) |
 | SLVT cells | 3.2% | 7.0% | 4.7% |
 | Longest scan chain | 190 | 325 | 191 |
-| Signed off | yes | no (F1 and mutant goals open, timing audit unfinished) | no (F1 goals and control mutant goal open) |
+| Signed off | yes | no (F1 and mutant goals open, timing audit unfinished) | no (F1 goals open) |
 
 ## Repository
 
