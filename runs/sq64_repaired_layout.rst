@@ -139,10 +139,12 @@ fresh clone of commit 154a36a with an empty HOME and build folder, built the
 layout again (final DEF 67d6ea7d..., views equal to views/sq64 byte for
 byte) and passed the 24 checks that it finished. Its mutants check left the
 same three survivors as before (28 of 30, 19 of 20 control). Its timing
-audit ran two modes at a time, single-threaded, and after two hours the
-func and shift modes had not ended, and capture and mbist had not started.
-For fqs_900 each mode took about 20 minutes. The run was stopped before the
-work landed, so ``sdc``, ``constrained``, ``exceptions``, ``clocks``,
+audit ran two modes at a time, single-threaded, and after 2 hours 52
+minutes the func and shift modes had not ended, and capture and mbist had
+not started. The func audit had then written the checks of about 70% of
+the ports after the registers, which for fqs_900 come last but for the
+timed ends, and each of fqs_900's modes took about 20 minutes. The run was
+stopped there, so ``sdc``, ``constrained``, ``exceptions``, ``clocks``,
 ``goals``, ``faults`` and ``record`` did not report.
 
 Run relsq64p, ``signoff run signoff/fqs_sq64.toml --record --only`` every

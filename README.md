@@ -277,10 +277,10 @@ each of which built the layout with views equal to views/sq64 byte for
 byte. Run relsq64 (`make sq64-signoff SIGNOFF_FLAGS=--record
 SIGNOFF_JOBS=6` at commit 154a36a) passed every check that it finished, 24
 of them, `mutants` among them with the survivors below. Its timing audit
-behind `sdc`, `constrained`, `exceptions` and `clocks` had run for more
-than two hours in func and shift without ending, and capture and mbist
-had not started, when the run was stopped before this commit landed; `goals`, `faults`
-and `record` had not reported. Run relsq64p (`signoff run
+behind `sdc`, `constrained`, `exceptions` and `clocks` had run for 2
+hours 52 minutes in func and shift without ending, and capture and mbist
+had not started, when the run was stopped; `goals`, `faults` and `record`
+had not reported. Run relsq64p (`signoff run
 signoff/fqs_sq64.toml --record` with every check but the timing audit and
 `mutants`, at commit 2cc38d6, whose layout inputs are 154a36a's) passed its
 24 checks, `faults` among them, and recorded its figures in
