@@ -563,6 +563,7 @@ passed it, 8 of 8 in 8 minutes (runs/apb_reset_config.rst).
 
 A local run of `.ci/run` on a fresh clone of commit a1cf432, with an empty
 HOME and a bare environment, passed 30 steps of 30 in 23 minutes (run
-ci25); the commits after it change only documents and run records. Earlier
+ci25); the commits after it change only documents, run records, IR maps
+and the open items in signoff/pending. Earlier
 runs on commits 903b2d4, 905fed1, f5a6909, f3793ce, 5878249 and 25834ec
 also passed 30 of 30.
