@@ -1,9 +1,11 @@
 include = ["signoff/fqs_sq64.limits.toml", "signoff/sq64/power_sources.toml"]
 name = "fqs_sq64"
 design = "$sq64/tree/design.json"
-# The timing audit of one mode at the slow corner runs about an hour on one
-# thread and ran past the default time-out once.
-patience = 3
+# The timing audit of one mode at the slow corner searches twice from each of
+# about 640 inputs, on one thread. On this layout each search took 8 to 12 s
+# (run audit-probe), against about 1 s on fqs_900's, so one mode's audit runs
+# about four hours. patience = 6 lets each tool run six hours.
+patience = 6
 
 [vars]
 flow = "build/sq64/flow"
