@@ -195,3 +195,41 @@ All eight own checks passed on its layout.
 
 The bench of the repaired RTL counts dropped arrivals and runs the cases of
 design review row F1, so the last row compares two different benches.
+
+Run mut25-sq64, ``signoff run signoff/fqs_sq64.toml --only mutants -j 4``
+at commit 4c77b99 with signoff 1.6d, tried the derivative's tool row again
+and took 394 s. Mutants 11 and 28 and control mutant 109 survived as
+before (28 of 30, 19 of 20 control), and their proof logs are empty, the
+proof having been stopped at its CPU limit.
+
+Run audit-probe timed the path search that the timing audit makes from
+each input port. An OpenROAD session on one thread read the SS Liberty,
+the final database and the SS parasitics that run relsq64 had written
+(and, for comparison, those of fqs_900 from run rel900c), the func
+constraints, and propagated clocks, then timed ``report_checks`` once and
+``find_timing_paths -path_delay min_max`` from and to six ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fqs_900 (rel900c layout)
+     - fqs_sq64 (relsq64 layout)
+   * - first full timing update and report
+     - 28.8 s
+     - 188.3 s
+   * - one search from an input (``enq_hdr[0]``, ``enq_hdr[300]``,
+       ``enq_desc[5]``, ``deq_grant``, ``apb_pwdata[3]``)
+     - 0.74 to 1.36 s
+     - 8.4 to 12.1 s
+   * - one search with ``-to`` the same ports
+     - 3 to 161 ms
+     - 5 to 2,112 ms
+
+The audit searches from each of about 640 inputs once with the path
+exceptions held back and once with them applied, so one mode of the
+derivative takes about four hours on one thread, against about 20 minutes
+for fqs_900. The design's size (67,473 against 39,277 standard cells)
+accounts for less than twice the time; the rest was not traced. The
+configuration's ``patience`` was raised from 3 to 6 so that the audit is
+not stopped at three hours.
