@@ -233,3 +233,7 @@ for fqs_900. The design's size (67,473 against 39,277 standard cells)
 accounts for less than twice the time; the rest was not traced. The
 configuration's ``patience`` was raised from 3 to 6 so that the audit is
 not stopped at three hours.
+
+Run ci26, ``.ci/run`` in a fresh clone of commit cb171a0 with an empty
+HOME and a bare environment, passed 30 steps of 30 in 25 minutes, beside
+the timing audit of run relsq64b.
