@@ -9,16 +9,16 @@ candidate, and the derivative's patch, which sets ``NUM_SUBQUEUES`` to 64
 and gives it its own ``ID`` and ``IDCODE``.
 
 It is not signed off, and the release is not made: no tag is set. Its
-layout is built from that RTL. Every check that its last sign-off runs finished
-passed. The goals of design review row F1 stand open as for ``fqs``, and
+layout is built from that RTL. Its whole sign-off run, relsq64b, gave
+SIGNOFF OPEN with 29 checks passed and only goals open. The goals of design
+review row F1 stand open as for ``fqs``, and
 the mutant goals are open: 28 of the 30 drawn mutants and 19 of the 20
-control mutants were caught in run relsq64, against 30 and 20, because the
+control mutants were caught in run relsq64b, against 30 and 20, because the
 sign-off's proof does not finish on the survivors at this size. All three
 hold a clock gate open whose registers reload their own values, and the
 flow state's assertion that every changing subqueue is in the early enable
-set stands in for the proof (signoff/pending). The sign-off's timing audit
-has not ended on this layout, so the constraint checks and the record
-check have not reported on it, and the release run is still to be made.
+set stands in for the proof (signoff/pending). The release run, which
+allows nothing open, is still to be made.
 Release 2.1 stays the delivered 830 MHz layout of ``fqs``.
 
 Changes against release 2.1
@@ -61,9 +61,9 @@ first sign-off.
 Figures
 -------
 
-Figures of the current layout are those of run relsq64p (every check but
-the timing audit and the mutants), of run relsq64 (mutants) and of the own
-checks on relsq64p's layout, all in runs/sq64_repaired_layout.rst.
+Figures of the current layout are those of run relsq64b (the whole
+sign-off), which equal those of run relsq64p on the same layout, and of the
+own checks on relsq64p's layout, all in runs/sq64_repaired_layout.rst.
 
 .. list-table::
    :header-rows: 1
@@ -99,15 +99,15 @@ checks on relsq64p's layout, all in runs/sq64_repaired_layout.rst.
 Release run
 -----------
 
-Not made yet. Runs relsq64 and relsq64p each built the layout in a fresh
-clone from an empty build folder, with views equal to views/sq64 byte for
-byte.
+Not made yet. Runs relsq64, relsq64p and relsq64b each built the layout in
+a fresh clone from an empty build folder, with views equal to views/sq64
+byte for byte. Run relsq64b's whole sign-off took 4 hours 8 minutes, most
+of it in the timing audit.
 
 Open
 ----
 
-* The release run, and a whole sign-off run of the current layout whose
-  timing audit ends.
+* The release run.
 * The mutant goals (signoff/pending), with the assertion that stands in for
   mutants 11, 28 and 109.
 * The goals on evictions and dropped arrivals, for the cause of design

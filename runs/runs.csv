@@ -91,3 +91,4 @@ rel900c,views,sign-off extraction,41.5,0.0,6.1,,0,0,,900_repair.rst
 mut25-sq64,none,none,,,,,,,,sq64_repaired_layout.rst
 audit-probe,none,sign-off extraction,,,,,,,,sq64_repaired_layout.rst
 ci26,none,none,,,,,,,,sq64_repaired_layout.rst
+relsq64b,signoff,sign-off extraction,66.0,0.0,7.3,,0,0,,sq64_repaired_layout.rst

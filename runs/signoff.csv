@@ -76,7 +76,7 @@ fqs_sq64,bench_virus_start_ns,2178.04
 fqs_sq64,cell_area_um2,9417.66
 fqs_sq64,core_area_um2,41041.2
 fqs_sq64,die_area_um2,41939.1
-fqs_sq64,excepted_endpoints,11212
+fqs_sq64,excepted_endpoints,11396
 fqs_sq64,exceptions,18
 fqs_sq64,hold_slack_ns,0.007324
 fqs_sq64,max_delays_ns,31.205
@@ -84,5 +84,5 @@ fqs_sq64,period_ns,1.205
 fqs_sq64,power_mw,68.228
 fqs_sq64,setup_slack_ns,0.065951
 fqs_sq64,synth_cells,56663
-fqs_sq64,timed_endpoints,90856
+fqs_sq64,timed_endpoints,91224
 fqs_sq64,wire_length_um,850709

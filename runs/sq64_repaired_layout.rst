@@ -237,3 +237,21 @@ not stopped at three hours.
 Run ci26, ``.ci/run`` in a fresh clone of commit cb171a0 with an empty
 HOME and a bare environment, passed 30 steps of 30 in 25 minutes, beside
 the timing audit of run relsq64b.
+
+Run relsq64b, ``make sq64-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12``
+in a fresh clone of commit 4f446bc with an empty HOME and build folder,
+is the derivative's first whole sign-off run that ended on this layout. It
+built the layout again in 6 minutes (final DEF 67d6ea7d..., views equal to
+views/sq64 byte for byte) and gave SIGNOFF OPEN: 29 checks passed, and the
+goals check was open with only the four goals of signoff/pending failing
+(eviction 53.79%, 6,205 dropped arrivals, 28 of 30 mutants and 19 of 20
+control mutants). The four modes' timing audits started together 32
+minutes into the run and ran on one thread each: shift for 3 hours 11
+minutes, func, mbist and capture for 3 hours 30 to 33 minutes. The whole
+run took 4 hours 8 minutes. Every figure that relsq64p gave on this layout
+came out the same, but for the record's counts of timed and excepted
+endpoints: 91,224 and 11,396, against 90,856 and 11,212 in relsq64p, which
+left the timing audit out. Where the two counts differ was not traced. Its clock check read 10,244 clock pins, a mean
+``clk`` arrival at SS of 252.1 ps over the 1,307 port registers with a
+port skew of at most 17.1 ps (limit 60.25 ps), and a clock slew of at
+most 31.0 ps at TT.

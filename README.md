@@ -41,11 +41,11 @@ The derivative `fqs_sq64` is the same block with the requirements' own
 count of 64 subqueues, in an outline of its own (167.6 by 250.3 um), with
 identification values of its own (doc/plan.rst, Derivative fqs_sq64;
 doc/integration.rst). Its layout is built from the repaired RTL. It is not
-signed off, and release 3.0 has not been made: every check that its last
-sign-off runs finished passed, the goals of design review row F1 stand open
-as for the block, the mutant goals stay open because the sign-off's own
-proof does not finish on some harmless mutants at this size, and the
-sign-off's timing audit has not ended on this layout (Status).
+signed off, and release 3.0 has not been made: its whole sign-off run gave
+SIGNOFF OPEN with every check passed but the goals, where the goals of
+design review row F1 stand open as for the block and the mutant goals stay
+open because the sign-off's own proof does not finish on some harmless
+mutants at this size (Status).
 
 The speed grade `fqs_900` is the block's repaired RTL at 900 MHz (1.111
 ns) in release 2.0's outline, with its pins and abstract, so that either
@@ -272,19 +272,18 @@ the repairs of the release 2.2 candidate, with leakage recovery on the
 routed layout (runs/sq64_leakage.rst) and hold repair at FF kept off the
 nets that are short of setup at SS (runs/sq64_repaired_layout.rst).
 
-Two runs were made in fresh clones with an empty HOME and build folder,
-each of which built the layout with views equal to views/sq64 byte for
-byte. Run relsq64 (`make sq64-signoff SIGNOFF_FLAGS=--record
-SIGNOFF_JOBS=6` at commit 154a36a) passed every check that it finished, 24
-of them, `mutants` among them with the survivors below. Its timing audit
-behind `sdc`, `constrained`, `exceptions` and `clocks` had run for 2
-hours 52 minutes in func and shift without ending, and capture and mbist
-had not started, when the run was stopped; `goals`, `faults` and `record`
-had not reported. Run relsq64p (`signoff run
-signoff/fqs_sq64.toml --record` with every check but the timing audit and
-`mutants`, at commit 2cc38d6, whose layout inputs are 154a36a's) passed its
-24 checks, `faults` among them, and recorded its figures in
-runs/signoff.csv, and the eight own checks passed on its layout.
+Run relsq64b, `make sq64-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`
+in a fresh clone of commit 4f446bc with an empty HOME and build folder,
+built the layout again (final DEF 67d6ea7d..., views equal to views/sq64
+byte for byte) and gave SIGNOFF OPEN: 29 checks passed, the goals are
+open with only the four goals listed in signoff/pending failing, and
+`frozen`, `antenna`, `levels` and `record` had nothing to judge. The run
+took 4 hours 8 minutes, nearly all of it in the timing audit behind `sdc`,
+`constrained`, `exceptions` and `clocks`, which ran its four modes side by
+side, each on one thread, for 3 hours 11 minutes to 3 hours 33 minutes, since each path search from an input takes about
+ten times as long on this layout as on fqs_900's (run audit-probe,
+runs/sq64_repaired_layout.rst). It wrote runs/signoff.csv. The eight own
+checks passed on the same layout in run relsq64p.
 
 The mutants check caught 28 of 30 drawn mutants and 19 of 20 control
 mutants, against the goals of 30 and 20. The survivors, mutants 11 and 28
@@ -293,8 +292,9 @@ reload their own values: no subqueue at or above the gate's index is in the
 early enable set, and neither a wrap of the age counter nor `active_all` is
 on, so no test can catch them. The sign-off's proof of such a mutant runs
 under a fixed limit of CPU time and did not finish on these, as in every
-run since record-sq64-2 (runs mut-sq64, mut23-sq64 and mut24-sq64 among
-them). The goal rows stand in signoff/pending with a reason that starts
+run since record-sq64-2 (runs mut-sq64, mut23-sq64, mut24-sq64, mut25-sq64
+and relsq64b among them). The goal rows stand in signoff/pending with a
+reason that starts
 with `tool:`, and what stands in for the proofs is the flow state's
 assertion that every subqueue that changes in a step is in that set, which
 every bench run checks in every cycle. Mutant 28 of the first record was a
@@ -308,7 +308,8 @@ the same plan as release 2.0's: the pool cluster in its five columns at the
 top, centred in the wider die, the link memories in the larger control area
 below it, and the pins on the same edges in the same order.
 
-Figures are those of run relsq64p and of its own checks unless a row says
+Figures are those of run relsq64b, which equal those of run relsq64p on
+the same layout, and of relsq64p's own checks, unless a row says
 otherwise.
 
 | Target | Limit | Measured | Run |
@@ -332,15 +333,15 @@ otherwise.
 | No unknown control output after reset | none | none (3 seeds, four-state) | own |
 | Outline | 3:2 at 53% of the netlist entering placement; die area 41,605 to 42,445 um2 | 53.0% planned; 167.562 by 250.290 um, 41,939 um2 | flow/floorplan.tcl, sign-off |
 | Instances | recorded | 56,663 cells and 10,232 registers after synthesis; 67,473 standard cells, 546 spare cells, 7,734 taps and 12 macros in the layout | synthesis, final layout |
-| Clock tree | recorded | not read on this layout: the `clocks` check is part of the timing audit, which has not ended | sign-off |
+| Clock tree | recorded | 10,244 clock pins; `clk` arrival at SS 252.1 ps, the mean over the 1,307 port registers, port skew at most 17.1 ps (limit 60.25 ps); clock slew at most 31.0 ps | sign-off |
 | Router and DRC violations | none | 0 router, 0 DRC | sign-off |
 | Coverage | 99.0% lines, 99.4% branches | 99.09% lines, 99.48% branches | sign-off |
-| Mutants caught | goal 30 of 30 and 20 of 20 control | 28 of 30 and 19 of 20 control (open, tool; run relsq64) | sign-off |
+| Mutants caught | goal 30 of 30 and 20 of 20 control | 28 of 30 and 19 of 20 control (open, tool; runs relsq64b and mut25-sq64) | sign-off |
 
-Known weaknesses of the derivative: besides the open goals, the sign-off's
-timing audit has not ended on any layout of the derivative, so `sdc`,
-`constrained`, `exceptions`, `clocks`, `goals` and `record` have not
-reported in a whole run. Hold at FF keeps +7.3 ps on an enqueue input. The
+Known weaknesses of the derivative: besides the open goals, a whole
+sign-off run takes over four hours, against about an hour for the block,
+and why each path search is ten times slower than fqs_900's was not
+traced beyond the design's size. Hold at FF keeps +7.3 ps on an enqueue input. The
 flow reads setup at SS 6 ps below sign-off on this layout (+60.0 against
 +66.0 ps).
 
@@ -416,7 +417,7 @@ The three products side by side:
 | Worst IR drop | 0.77% (VSS) | 0.79% (VSS) | 0.90% (VSS) |
 | SLVT cells | 3.2% | 7.0% | 4.7% |
 | Longest scan chain | 190 | 325 | 191 |
-| Signed off | yes | no (F1 and mutant goals open, timing audit unfinished) | no (F1 goals open) |
+| Signed off | yes | no (F1 and mutant goals open) | no (F1 goals open) |
 
 ## Repository
 
