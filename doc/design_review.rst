@@ -156,7 +156,8 @@ plusargs in design.json.
      - No rule within two single-port banks with one read and one write at
        every edge serves this case. The arrival is dropped and reported on
        telemetry with bit 30 set, so both ports keep running every cycle. The
-       requirements allow no such loss, so the case stands open.
+       requirements allow no such loss, so the case stands open. Case F is
+       given step by step below (Row F1 cycle by cycle).
      - case B in the bench and the eviction figure's windows with grants at
        threshold 512, and case F as the last phase of ``test=workload``,
        both counted in the dropped-arrivals figure (figures in the README)
@@ -205,6 +206,169 @@ plusargs in design.json.
      - The slot number, which is internal, is left out. Index, length, full
        wait time and the restricted flag take 31 bits.
      - every run compares ``tlm_data`` with the model
+
+Row F1 cycle by cycle
+---------------------
+
+Case F is the last phase of ``test=workload``. With ``+trace_case_f`` the
+bench prints, for each step of that phase, the bank that the read at the
+next edge takes, the arrival's subqueue and write bank, and both banks'
+free slots after the step, from the reference model, whose outputs equal
+the RTL's in every cycle of the run. The figures below are from run
+trace-f (runs/repair_2.2.rst). Steps count from the first grant, and in
+every step both a grant and an arrival are present, the pool holds about
+300 headers, and the threshold is 448, so no arrival may evict.
+
+Each step reads one bank and writes the other. Over any run of such steps
+the arrivals written into bank 0 therefore equal the reads of bank 1,
+and bank 0's free count falls by the reads of bank 1 less the reads of
+bank 0, whatever rule places the headers. Case F chooses each arrival's
+subqueue by the bank that the read forces, so every header of subqueue 6
+lies in bank 1 and every header of subqueue 9 in bank 0 under any write
+rule. Each round of the deficit round robin then reads 64 headers of
+subqueue 5 from both banks alike, every header of subqueue 6 from bank 1,
+and one header of subqueue 9 (length 64, the quantum) from bank 0.
+
+.. list-table:: Visits of case F, run trace-f
+   :header-rows: 1
+
+   * - Steps
+     - Subqueue read
+     - Reads of bank 0 / 1
+     - Arrivals forced into bank 0 / 1
+     - Free slots of bank 0 / 1 after
+     - Dropped
+   * - 2 to 68
+     - 5
+     - 33 / 34
+     - 34 / 33
+     - 105 / 106
+     - 0
+   * - 69 to 101
+     - 6
+     - 0 / 33
+     - 33 / 0
+     - 72 / 139
+     - 0
+   * - 102
+     - 9
+     - 1 / 0
+     - 0 / 1
+     - 72 / 139
+     - 0
+   * - 103 to 199
+     - 5, then 6
+     - 32 / 65
+     - 65 / 32
+     - 40 / 171
+     - 0
+   * - 200
+     - 9
+     - 1 / 0
+     - 0 / 1
+     - 40 / 171
+     - 0
+   * - 201 to 297
+     - 5, then 6
+     - 32 / 65
+     - 65 / 32
+     - 8 / 203
+     - 0
+   * - 298
+     - 9
+     - 1 / 0
+     - 0 / 1
+     - 8 / 203
+     - 0
+   * - 299 to 362
+     - 5
+     - 32 / 32
+     - 32 / 32
+     - 9 / 202
+     - 0
+   * - 363 to 395
+     - 6
+     - 0 / 33
+     - 33 / 0
+     - 0 / 235
+     - 24
+   * - 396
+     - 9
+     - 1 / 0
+     - 0 / 1
+     - 0 / 235
+     - 0
+   * - 397 to 459
+     - 5, then 6
+     - 21 / 42
+     - 42 / 21
+     - 0 / 255
+     - 20
+
+The steps around the first drop follow. The free slots are those after the
+step, and the read of each step frees its slot at the step's end.
+
+.. list-table:: Steps 369 to 374 of case F, run trace-f
+   :header-rows: 1
+
+   * - Step
+     - Read bank (subqueue)
+     - Arrival's subqueue
+     - Write bank
+     - Outcome
+     - Free slots of bank 0 / 1
+     - Pool
+   * - 369
+     - 1 (6)
+     - 9
+     - 0
+     - stored
+     - 2 / 209
+     - 301
+   * - 370
+     - 1 (6)
+     - 9
+     - 0
+     - stored
+     - 1 / 210
+     - 301
+   * - 371
+     - 1 (6)
+     - 9
+     - 0
+     - stored
+     - 0 / 211
+     - 301
+   * - 372
+     - 1 (6)
+     - 9
+     - 0
+     - dropped
+     - 0 / 212
+     - 300
+   * - 373
+     - 1 (6)
+     - 9
+     - 0
+     - dropped
+     - 0 / 213
+     - 299
+   * - 374
+     - 1 (6)
+     - 9
+     - 0
+     - dropped
+     - 0 / 214
+     - 298
+
+The arrival of step 372 meets 211 free slots in bank 1 and a pool of 301
+headers, 147 below the threshold, yet bank 1 is read at the next edge and
+bank 0 has no free slot. A staging register for the arrival could never
+drain, since both banks are busy at every edge, and the five-cycle limit
+lets a read wait one cycle at most, which leaves the balance above as it
+is. The phase
+ends with 44 arrivals dropped, and the pool holds 257 headers when bank 0
+is full and subqueue 6 is empty.
 
 Release 1.2 change
 ------------------

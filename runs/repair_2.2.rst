@@ -328,3 +328,27 @@ that row stands. Run mut24-sq64, the same command at commit 16f441a
 
 Run ci23, ``.ci/run`` in a fresh clone of commit 905fed1 with an empty HOME
 and a bare environment, passed 30 steps of 30 in 25 minutes.
+
+Case F traced, run trace-f
+--------------------------
+
+Commit 8bea1fa adds the bench option ``+trace_case_f``, which prints one
+line for each step of case F from the reference model: the bank that the
+read at the next edge takes and its subqueue, the arrival's subqueue and
+write bank, whether it was dropped, both banks' free slots and the pool's
+occupancy. Run trace-f was ``+test=workload +trace_case_f`` in the
+simulator with seed 1 at that commit (1 s). It printed 1,000
+trace lines, every output matched the model, and the case's own lines
+were those of the sign-off runs::
+
+    TRACE case F step 371: read bank 1 of subqueue 6, arrival to subqueue 9, write bank 0, free 0/211, occupancy 301, lists 5:41 6:21 9:235
+    TRACE case F step 372: read bank 1 of subqueue 6, arrival to subqueue 9, write bank 0 dropped, free 0/212, occupancy 300, lists 5:41 6:20 9:235
+    case F: 44 arrivals dropped, the first reported 372 cycles after the first grant at occupancy 301
+
+The trace lines were grouped by the subqueue read, which gives the visit
+table and the step table of the design review (Row F1 cycle by cycle).
+The workload run with other seeds (the sign-off's bench) drops a different
+total over its random windows (6,264 with this seed against 6,239 in the
+sign-off), while case F drops 44 in both. ``make bench`` at the same
+commit passed 17 of 17 with the figures unchanged (eviction 50.52%,
+dropped arrivals 6,239).
