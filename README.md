@@ -130,7 +130,8 @@ where a read at the same edge forces its write into a full bank (Design
 review, F1). That happens at threshold 512, where the pool has at most one
 free slot and it lies in the bank last read, and at any threshold while
 more than 256 headers are stored, as case F shows at the default settings
-(44 arrivals dropped with 300 stored). The requirements allow no such loss,
+(44 arrivals dropped with 300 stored), which the design review gives
+step by step from the bench's `+trace_case_f` option. The requirements allow no such loss,
 and no rule inside two single-port banks serves it, so the eviction and
 drop goals stand open. The snapshot and configuration acknowledges have
 no reset of their own and clear only when `presetn` clears their requests,
