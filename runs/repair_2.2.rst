@@ -352,3 +352,18 @@ total over its random windows (6,264 with this seed against 6,239 in the
 sign-off), while case F drops 44 in both. ``make bench`` at the same
 commit passed 17 of 17 with the figures unchanged (eviction 50.52%,
 dropped arrivals 6,239).
+
+Run ci27, ``.ci/run`` in a fresh clone of commit 9a26d91 with an empty
+HOME and a bare environment, passed 29 steps of 30 in 22 minutes. The
+step that takes back each repair of release 2.1's RTL failed before its
+first bench run::
+
+    1 out of 4 hunks FAILED -- saving rejects to file model/fqs_model.sv.rej
+    write_bank_free_count: write_bank_free_count.patch does not apply
+
+The trace fields had changed the context of the model hunk that restores
+the write bank by free count. Commit 1a460d2 makes that hunk again
+against the current model, with the same change. The case's script then
+passed, each of the three copies failing its own run with its own message
+and the other 11 runs passing (167 s). Run ci28, the same command on a
+fresh clone of commit 1a460d2, passed 30 steps of 30 in 23 minutes.

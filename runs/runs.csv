@@ -93,3 +93,5 @@ audit-probe,none,sign-off extraction,,,,,,,,sq64_repaired_layout.rst
 ci26,none,none,,,,,,,,sq64_repaired_layout.rst
 relsq64b,signoff,sign-off extraction,66.0,0.0,7.3,,0,0,,sq64_repaired_layout.rst
 trace-f,none,none,,,,,,,,repair_2.2.rst
+ci27,none,none,,,,,,,,repair_2.2.rst
+ci28,none,none,,,,,,,,repair_2.2.rst

@@ -563,7 +563,8 @@ misuses of the bench around an APB reset, where the resets run alone must
 fail in its check and the other eleven pass. Run apbcfg at commit 903b2d4
 passed it, 8 of 8 in 8 minutes (runs/apb_reset_config.rst).
 
-A local run of `.ci/run` on a fresh clone of commit cb171a0, with an empty
-HOME and a bare environment, passed 30 steps of 30 in 25 minutes (run
-ci26). Earlier runs on commits a1cf432, 903b2d4, 905fed1, f5a6909,
-f3793ce, 5878249 and 25834ec also passed 30 of 30.
+A local run of `.ci/run` on a fresh clone of commit 1a460d2, with an empty
+HOME and a bare environment, passed 30 steps of 30 in 23 minutes (run
+ci28). Earlier runs on commits cb171a0, a1cf432, 903b2d4, 905fed1,
+f5a6909, f3793ce, 5878249 and 25834ec also passed 30 of 30; run ci27 on
+commit 9a26d91 failed one step (runs/repair_2.2.rst).
